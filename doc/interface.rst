@@ -1,0 +1,208 @@
+==============================================
+Marabou-DCC Interface
+==============================================
+
+--------------------------------------------------------------------------
+Ports, registers and resets
+--------------------------------------------------------------------------
+
+1 Ports
+=======
+
+Marabou-DCC has three interfaces and a test port. The slope and blob
+streams are valid/ready streams on ``pix_clk``: a beat transfers on a
+rising edge at which both valid and ready are high, and a valid beat is held
+unchanged until it transfers. The register port is APB3 on ``apb_pclk``.
+
+The ports are listed below with the die edge on which each is placed.
+
+================  ===  =====  =========  ======  ==========================================
+Port              Dir  Width  Clock      Edge    Function
+================  ===  =====  =========  ======  ==========================================
+pix_clk           in   1                 south   pixel clock, 117.5 MHz
+pix_rst_n         in   1                 south   pixel reset, active low
+slope_valid       in   1      pix_clk    west    slope beat valid
+slope_ready       out  1      pix_clk    west    slope beat accepted
+slope_data        in   128    pix_clk    west    four pixels, ``{sy, sx}`` each
+slope_sol         in   1      pix_clk    west    first beat of a line
+slope_sof         in   1      pix_clk    west    first beat of a frame
+blob_valid        out  1      pix_clk    east    blob beat valid
+blob_ready        in   1      pix_clk    east    blob beat accepted
+blob_data         out  64     pix_clk    east    blob record beat
+blob_last         out  1      pix_clk    east    second beat of a record
+apb_pclk          in   1                 south   register clock, 50 MHz
+apb_presetn       in   1                 south   register reset, active low
+apb_psel          in   1      apb_pclk   south   APB select
+apb_penable       in   1      apb_pclk   south   APB enable
+apb_pwrite        in   1      apb_pclk   south   APB write
+apb_paddr         in   12     apb_pclk   south   byte address
+apb_pwdata        in   32     apb_pclk   south   write data
+apb_prdata        out  32     apb_pclk   south   read data
+apb_pready        out  1      apb_pclk   south   transfer complete
+apb_pslverr       out  1      apb_pclk   south   transfer error
+test_mode         in   1                 south   test mode, 0 in operation
+scan_en           in   1                 south   scan shift enable, 0 in operation
+scan_in           in   8                 south   scan chain inputs
+scan_out          out  8                 south   scan chain outputs
+================  ===  =====  =========  ======  ==========================================
+
+The pixel and record formats are given in *Marabou-DCC Specification*,
+sections 2.1 and 3.5. A receiver of the blob stream that sees a first beat
+follow another first beat discards the earlier one, which is what a pixel
+reset between the two beats of a record leaves.
+
+2 Registers
+===========
+
+Registers are 32 bits wide at word addresses. Configuration registers are
+held in the ``apb_pclk`` domain and read back at once. Status registers
+and commands are held in the ``pix_clk`` domain and reached through the
+handshake of section 4, so ``apb_pready`` stays low until it completes. An
+access to an address not in the table, or a write to a read-only register,
+completes with ``apb_pslverr`` set and no effect, and a read then returns 0.
+Unused bits read 0 and ignore writes.
+
+The register map is given below.
+
+=======  ============  ====  ==========================  ===========
+Offset   Name          Kind  Fields                      Reset
+=======  ============  ====  ==========================  ===========
+0x000    CTRL          cfg   [0] ENABLE                  0x00000000
+0x004    FRAME_LINES   cfg   [10:0] lines minus 1        0x000007FF
+0x008    ROI           cfg   [10:0] ROI_FIRST,           0x07FF0000
+                             [26:16] ROI_LAST
+0x00C    K1_THRESH     cfg   [19:0] signed threshold     0x0007FFFF
+0x010    K2_THRESH     cfg   [19:0] signed threshold     0x0007FFFF
+0x020    STATUS        stat  see below                   0x00000000
+0x024    FRAME_COUNT   stat  [31:0] frames completed     0x00000000
+0x028    BLOB_COUNT    stat  [31:0] blobs sent           0x00000000
+0x02C    DROP_COUNT    stat  [15:0] runs dropped,        0x00000000
+                             saturating
+0x030    MBIST         cmd   write [0] START; read       0x00000000
+                             [12:0] FAIL, [16] DONE,
+                             [17] RUNNING
+0x034    CLEAR         cmd   write [0] clears STATUS     write only
+                             sticky bits and counters
+0x03C    ID            ro    [31:16] 0xDCC0, [7:0]       0xDCC00002
+                             LANES
+=======  ============  ====  ==========================  ===========
+
+The STATUS register has the fields below.
+
+=====  ===========  ======================================================
+Bit    Name         Meaning
+=====  ===========  ======================================================
+0      BUSY         a frame is open or its end is being flushed
+1      EARLY_SOF    sticky, a frame ended early at a start of frame
+2      LINE_ERR     sticky, a beat's ``slope_sol`` disagreed with its column
+3      RUN_DROP     sticky, a run was dropped for want of a label
+4      CFG_LOADED   the pixel domain holds a configuration since its reset
+=====  ===========  ======================================================
+
+FAIL bit ``n`` of the MBIST register belongs to macro ``n``: 0 to 3 the line
+buffer (row buffer 0 low, 0 high, 1 low, 1 high), 4 to 7 the run rows
+(bank 0 even, 0 odd, 1 even, 1 odd), 8 the equivalences, 9 to 12 the
+features (word 0 to 3).
+
+3 Configuration
+===============
+
+Writing any configuration register completes in the next cycle unless a
+handshake is open, in which case ``apb_pready`` stays low until it has
+completed. Each completed configuration write then sends the whole
+configuration to the pixel domain as pending values. The pixel domain
+copies the pending values to its active configuration when it accepts a
+start-of-frame beat with the pending ``ENABLE`` set, and that frame runs on
+them throughout. A configuration written during a frame therefore takes
+effect at the next frame.
+
+4 Clock-domain handshake
+========================
+
+One four-phase request and acknowledge handshake carries every transfer
+between the domains: a configuration, a status read or a command. The APB
+side loads a holding register with the transfer and then raises the
+request. The pixel side takes the transfer when it sees the request, loads
+its own holding register with any read data, and raises the acknowledge.
+The APB side then takes the read data and lowers the request, and the
+pixel side lowers the acknowledge. A transfer takes about 3 ``pix_clk`` and
+6 ``apb_pclk`` cycles. Neither holding register is reset by either reset,
+so a reset on one side never changes a value that the other side is taking.
+
+The APB side also watches a synchronized copy of the pixel domain's reset.
+While the pixel domain is in reset, or once a reset of it has been seen
+during an open handshake, every access to a status register or a command
+completes with ``apb_pslverr`` set and no effect, and the open handshake is
+abandoned. After the pixel domain leaves reset, and after the APB domain
+leaves its own reset, the APB side first sends the whole configuration in
+one handshake. Accesses that need the handshake wait until then.
+
+5 Resets
+========
+
+Both resets are active low and asynchronous at the pins. Each is taken
+through its own domain's reset synchronizer, which stops the domain's
+ports on a clock edge and resets the logic one edge later, and releases
+them on clock edges. Both clocks must run during either reset.
+
+The minimum reset lengths are set by the synchronizers and the handshake.
+
+=============  ===================================  ==========================
+Reset          Minimum low time                     Set by
+=============  ===================================  ==========================
+pix_rst_n      16 ``pix_clk`` cycles (136 ns)       APB-side synchronizer (3
+                                                    ``apb_pclk`` cycles) and the
+                                                    open handshake
+apb_presetn    8 ``apb_pclk`` cycles (160 ns)       pixel-side synchronizer
+                                                    and the acknowledge's fall
+=============  ===================================  ==========================
+
+The effect of each reset is given below.
+
+- ``pix_rst_n`` alone clears the pixel pipeline, the label state and every
+  pending blob. ``slope_ready`` and ``blob_valid`` fall on the first
+  ``pix_clk`` edge after the synchronizer's first stage falls and stay low.
+  After the release the equivalence memory is initialized (512 cycles) and
+  the configuration is received, and only then may ``slope_ready`` rise.
+  Counters and sticky bits are 0. The register file keeps its values. A
+  status read or a command that is open when the reset is seen completes
+  with ``apb_pslverr`` set.
+- ``apb_presetn`` alone returns the configuration registers to their
+  reset values and sends them as pending values after its release. The
+  pixel domain finishes any open frame with its active configuration and
+  applies the defaults at the next start of frame, which, with ``ENABLE``
+  at 0, is not taken as one.
+- Both together reset both domains. The pixel domain leaves reset,
+  initializes its memory and waits for the configuration of the released
+  APB side.
+
+6 Ordering
+==========
+
+The outcome is fixed wherever two requests can meet on one resource, as
+listed below.
+
+============================  ===========================================================
+Case                          Outcome
+============================  ===========================================================
+Configuration write during    The frame keeps its active configuration, and the write
+a frame                       applies at the next start of frame.
+Two configuration writes      They are handled in APB order. The second waits for the
+                              first's handshake.
+Status read during a frame    The value is taken in the pixel cycle that sees the
+                              request. Counters read at that cycle's value.
+CLEAR while a blob leaves     The counters clear in the cycle that sees the request, and
+                              a blob whose second beat transfers in that cycle is
+                              not counted.
+MBIST start during a frame    The MBIST waits until the frame and its flush have ended,
+                              then runs. ``slope_ready`` is low while it runs and while
+                              the equivalence memory is initialized after it.
+MBIST start while it runs     Ignored.
+Two-port macro collision      Never happens. A read of an address written in the same
+                              cycle takes the written data by forwarding.
+Blob order                    By closing row, and within a row by ascending label.
+Run density above the bound   ``slope_ready`` falls more often, and no pixel, run or
+                              blob is lost.
+Labels exhausted              The run is dropped, counted in ``DROP_COUNT`` and flagged
+                              in ``RUN_DROP``. No wait.
+============================  ===========================================================
