@@ -160,8 +160,9 @@ apb_presetn    8 ``apb_pclk`` cycles (160 ns)       pixel-side synchronizer
 The effect of each reset is given below.
 
 - ``pix_rst_n`` alone clears the pixel pipeline, the label state and every
-  pending blob. ``slope_ready`` and ``blob_valid`` fall on the first
-  ``pix_clk`` edge after the synchronizer's first stage falls and stay low.
+  pending blob. ``slope_ready`` and ``blob_valid`` fall just after the
+  ``pix_clk`` edge at which the synchronizer's output falls, one edge before
+  the logic is reset, and stay low.
   After the release the equivalence memory is initialized (512 cycles) and
   the configuration is received, and only then may ``slope_ready`` rise.
   Counters and sticky bits are 0. The register file keeps its values. A
@@ -186,23 +187,27 @@ listed below.
 Case                          Outcome
 ============================  ===========================================================
 Configuration write during    The frame keeps its active configuration, and the write
-a frame                       applies at the next start of frame.
+a frame                       applies at the next start of frame. A transfer that lands
+                              in the cycle in which a start of frame is accepted applies
+                              to the frame after it.
 Two configuration writes      They are handled in APB order. The second waits for the
                               first's handshake.
 Status read during a frame    The value is taken in the pixel cycle that sees the
                               request. Counters read at that cycle's value.
-CLEAR while a blob leaves     The counters clear in the cycle that sees the request, and
-                              a blob whose second beat transfers in that cycle is
-                              not counted.
+CLEAR against an event        The counters and sticky bits clear in the cycle that sees
+                              the request. An event in that same cycle (a blob's second
+                              beat, a drop, a frame end, a sticky condition) is not
+                              counted or kept.
 MBIST start during a frame    The MBIST waits until the frame and its flush have ended,
-                              then runs. ``slope_ready`` is low while it runs and while
+                              then runs, ahead of a start-of-frame beat held for the
+                              same flush. ``slope_ready`` is low while it runs and while
                               the equivalence memory is initialized after it.
 MBIST start while it runs     Ignored.
 Two-port macro collision      Never happens. A read of an address written in the same
                               cycle takes the written data by forwarding.
 Blob order                    By closing row, and within a row by ascending label.
-Run density above the bound   ``slope_ready`` falls more often, and no pixel, run or
-                              blob is lost.
+Run density above the         ``slope_ready`` falls more often, and no pixel, run or
+bound of specification 4.5    blob is lost.
 Labels exhausted              The run is dropped, counted in ``DROP_COUNT`` and flagged
                               in ``RUN_DROP``. No wait.
 ============================  ===========================================================

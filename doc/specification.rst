@@ -179,7 +179,7 @@ sum        27     sum of the scores of the run's pixels
 peak       16     largest score of the run's pixels
 =========  =====  ===================================================
 
-A flag row holds at most 1,022 runs, which fits the 1,024 entries of a run
+A flag row holds at most 1,023 runs, which fits the 1,024 entries of a run
 bank. After the last run of a flag row the encoder sends an end-of-row
 token, and after the frame's last flag row an end-of-frame token.
 
@@ -192,8 +192,10 @@ frame ends early and the sticky status bit ``EARLY_SOF`` is set. Flag row
 ``y - 1`` then keeps the pixels of beats 0 to ``b0 - 2`` and is cut after
 them, the pending beat ``b0 - 1`` is dropped, and the frame's last flag row
 is ``y - 1`` (or ``y - 2`` when ``b0`` is 0). Flag rows below 1 do not
-exist. The start-of-frame beat is then held until the flush has ended and
-starts the next frame.
+exist. The start-of-frame beat is then held until the flush has ended. It
+is then taken as any beat of an idle block, so it starts a frame only if
+the pending ``ENABLE`` is set at that time. An MBIST start that waited for
+the same flush runs first.
 
 3 Labels
 ========
@@ -232,7 +234,9 @@ touch it, leave out 0, and find the root of each by following ``parent``.
   ``R`` is stored with label ``W``.
 
 The result does not depend on the order in which roots are merged, on path
-compression, or on how lookups and merges overlap in time.
+compression, or on how lookups and merges overlap in time. A write that
+only shortens a path keeps the word's state and tag, so it never moves a
+release.
 
 3.2 Sweep
 ---------
@@ -388,12 +392,15 @@ label's first update writes its record without reading it.
 The labeler walks the current row's runs as they come from the run
 encoder against the previous row's runs, read two at a time from the even
 and odd macros of the previous bank. The root found for a previous run is
-held for every current run that touches it. A lookup reads the parent word
-on port A. A root found beyond the first parent is written back to the
-label that was looked up, and every root that a run beat is written to
-point at the winner. Merges still on their way to port B are forwarded into
-the compare, so the compare and select of the smallest root close in one
-cycle. A run's label is final within 6 cycles of its acceptance from the
+held for every current run that touches it. When a run has been labeled,
+the held root of the last previous run that it touched is replaced by the
+run's winner, because that root may just have been merged. A lookup reads
+the parent word on port A and follows the parents to the root. Each label
+passed on the way is written to point two steps up (path splitting), and
+the label that was looked up is written to point at the root. Every root
+that a run beat is written to point at the winner. Merges still on their
+way to port B are forwarded into the compare, so the compare and select of
+the smallest root close in one cycle. A run's label is final within 6 cycles of its acceptance from the
 encoder when no sweep read competes for port A and each lookup finds a root
 at its first parent. An assertion in the labeler checks this bound.
 
@@ -404,6 +411,12 @@ waits until the pass is complete. Allocation reads words ahead of the
 cursor on free port A cycles into a short queue of allocatable labels.
 Because labels released in row ``c`` are not allocatable until row
 ``c + 1``, the queue is refilled from the cursor at each row start.
+
+The sweep reads a word on port A and writes its new state some cycles
+later on port B. A walk write to the same label issued after the sweep's
+read (an allocation of a label released in the previous row, for example)
+cancels the sweep's write, so a freshly allocated root is never written
+FREE.
 
 The labeler sends the feature accumulator one event at a time, in order:
 
@@ -426,18 +439,23 @@ one row is allocated in a later one.
 A line takes 1,024 cycles. Port A of the equivalence macro serves one read
 a cycle: the sweep takes 511 of each row's cycles, and lookups and
 allocation reads take the rest. The walk takes one current or previous run
-a cycle. A line therefore keeps its 1,024 cycles when every flag row and
-the one above it hold at most 256 runs each, and the labeler needs no more
-than 480 lookups and allocation reads for the row. Denser rows lower
-``slope_ready`` through the stalled run path and lose nothing.
+a cycle. A line therefore keeps its 1,024 cycles when every flag row holds
+at most 128 runs, at most 128 labels are live, and each lookup reaches its
+root within two reads. These are the run density of the dense-dent
+workload. Denser rows, longer label chains or a long allocation scan lower
+``slope_ready`` through the stalled run path and lose nothing. A comb of
+interleaved runs can build a chain of over 200 labels, whose first lookup
+then takes one read a label.
 
 The frame flush takes three passes of 511 cycles and the tail of the last
-row, about 1,600 cycles, during which the next start of frame waits.
+row, about 1,600 cycles, during which the next start of frame waits. When
+many blobs close in the last passes it is set by the blob port instead, at
+two cycles a blob, so up to about 2,050 cycles.
 
 4.6 Feature accumulator
 -----------------------
 
-Each event is a read, combine and write of one record through port A and
+Each event is a read, combine and write of one record (a MERGE reads two) through port A and
 port B of the four feature macros. Every read is compared with all writes
 still in flight, and takes the newest written record where the addresses
 match, so a MERGE one, two or three cycles after an update of either label
@@ -461,14 +479,16 @@ handshake is open.
 5.2 Reset structure
 -------------------
 
-Each reset pin goes to a ``dcc_reset_sync`` of its own domain. The
-synchronizer samples the pin through two flip-flops. Its first output
-stops the domain's ports on the next clock edge, and its second output,
-one edge later, resets the domain's logic. Both assert and release on
-clock edges, so a port never completes a transfer with logic that is
-already in reset, and ``slope_ready``, ``blob_valid`` and ``apb_pready``
-never move inside the partner's setup window. In ``test_mode`` both
-outputs follow the pin so that scan controls the reset.
+Each reset pin goes to a ``dcc_reset_sync`` of its own domain, a chain of
+three flip-flops with no reset of their own. The first two form a
+synchronizer. Its output stops the domain's ports, and the third stage,
+one edge later, resets the domain's logic. The port reset is the AND of
+the second and third stages, so it falls with the second and rises only
+with the third. Both outputs assert and release just after clock edges, so
+a port never completes a transfer with logic that is already in reset, and
+``slope_ready``, ``blob_valid`` and ``apb_pready`` never move inside the
+partner's setup window. In ``test_mode`` both outputs follow the pin so
+that scan controls the reset.
 
 5.3 Clock gating
 ----------------
