@@ -1,0 +1,129 @@
+==============================================
+Marabou-DCC Design Review
+==============================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in
+it and got only the requirements and the plan. The specification that
+followed changed the label bookkeeping, so it went through a second review
+of the same kind, and a further list of cases was worked against the plan.
+Each reviewer worked concrete cases and reported only faults with a failing
+case. This page keeps the result. A row's last column names the testbench
+run, directed case, model test or script that covers it. Runs are those of
+``tb/marabou_dcc_tb.sv``, and model tests those of ``model/test_model.py``.
+
+2 Plan review
+=============
+
+The findings on the plan are listed below.
+
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+#   Failing case                          Severity  Fix                                         Where it is fixed                           Covered by
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+1   No label free, a merge in the         serious   The labeler never waits. Allocatability is  Specification 3.3                           labels run (exhaustion frame), model test
+    exhausting row, and the walk waits              fixed for a whole row, and a run that                                                   of exhaustion with merges
+    for a label that only a later row               finds none is dropped and counted.
+    can free, so the row never ends.
+2   A reset on one side tears the value   serious   Holding registers take no reset, the whole  Interface 4                                 resets run (each cycle of a configuration
+    that the other side captures, and a             configuration is sent again after either                                                write and status read), infra unit bench
+    cleared read-back returns 0 with no             reset, and an open access ends with
+    error.                                          ``apb_pslverr``.
+3   A pixel reset between the two beats   serious   Port flip-flops take the synchronized       Specification 5.2, interface 1              resets run (reset between blob beats)
+    of a blob joins three beats at the              reset, and the receiver discards a lone
+    receiver.                                       first beat.
+4   The region's edge columns use         serious   The first and last columns of the region    Specification 2.6                           half run, frames run (region changes),
+    unstored neighbours and flag                    are border pixels.                                                                      model test of a region edge
+    garbage.
+5   A merge reads a record while an       serious   Every read is compared with every write     Specification 4.6                           labels run (merges one to three runs after
+    update of it is in flight.                      in flight and takes the forwarded record.                                               an update), accumulator unit bench
+6   A reused label inherits its former    serious   A new label's first update writes its       Specification 3.1, 4.3                      labels run (over 511 blobs a frame)
+    owner's record.                                 record without a read.
+7   Per-label state in flip-flops         serious   Label state is a 16-bit word of the         Specification 4.2                           cell count by unit at the first synthesis,
+    costs about 10,000 instances.                   equivalence macro.                                                                      ``runs/``
+8   Clock insertion exceeds 3.0 ns with   serious   One gate level per flip-flop and a trunk    Specification 5.3, 6.5                      own insertion-delay script on the built
+    two gate levels in series.                      to the die's centre.                                                                    tree (first routed run, not yet run)
+9   A half-width region takes fewer       serious   ``slope_ready`` paces every line at one     Specification 2.2                           own power-ratio script on the three
+    cycles a line, so its power ratio               beat every two cycles.                                                                  workloads (first routed run, not yet run)
+    cannot reach 60%.
+10  One labeler step a run makes dense    serious   Previous runs are read two at a time, each  Specification 4.5                           workload run (``FIGURE line_cycles``),
+    rows take over 1,024 cycles.                    root is looked up once, and the density                                                 labels run (frame above the bound)
+                                                    bound is stated.
+11  Testing both ports of a two-port      minor     Port A and port B are tested in turn.       Specification 5.5                           mbist run, MBIST fault-injection script
+    macro at once corrupts data.
+12  Label chains break the 6-cycle        minor     Beaten roots point at the winner, and the   Specification 4.4                           assertion in the labeler, labels run
+    bound.                                          bound is stated for first-parent lookups.                                               (comb shapes)
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+
+3 Cases worked against the plan
+===============================
+
+A second list of cases was worked against the plan by reading alone. Each
+is listed below with its outcome in the specification.
+
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+#   Failing case                          Severity  Fix                                         Where it is fixed                           Covered by
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+13  The equivalence words keep live       serious   All 512 words are written FREE after each   Specification 4.3                           resets run (frames after a mid-frame pixel
+    labels through a pixel reset, so                pixel reset and each MBIST run, before                                                  reset), mbist run (frame after MBIST),
+    stale blobs close in the next frame.            ``slope_ready`` may rise.                                                               gate-level runs from random memory
+                                                                                                                                            contents
+14  A merged label is released one row    serious   A merged label is released two rows after   Specification 3.2                           model test of the release case, labels
+    after its merge while stored runs               its merge.                                                                              run
+    of that row still name it.
+15  A port completes a transfer after     serious   Reset is asserted on clock edges, ports     Specification 5.2, interface 5              resets run
+    the logic behind it has been reset.             first and logic one edge later.
+16  The first frame after a pixel reset   serious   ``slope_ready`` stays low until the         Specification 2.2, interface 5              resets run (start of frame waiting right
+    runs on the shadow's reset values.              configuration has arrived.                                                              after a pixel reset)
+17  Whether a run is dropped depends on   serious   Labels released in a row become             Specification 3.3                           model test of exhaustion, labels run with
+    the sweep's position, and the wait              allocatable in the next, so the outcome                                                 random stalls
+    can hang.                                       is fixed at the row's start and there is
+                                                    no wait.
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+
+4 Specification review
+======================
+
+The findings on the specification are listed below. Each was fixed in the
+specification before the RTL of the labeler was completed.
+
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+#   Failing case                          Severity  Fix                                         Where it is fixed                           Covered by
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+18  The sweep reads a label released in   serious   A walk write to a label issued after the    Specification 4.4                           labeler unit bench (allocation at each
+    the previous row, a run allocates               sweep's read cancels the sweep's write.                                                 offset from a sweep read), labels run
+    it, and the sweep's late write sets
+    the new root FREE.
+19  A held root was merged by an          serious   The held root of the last previous run      Specification 4.4                           labeler unit bench, labels run (merges one
+    earlier run of the row, and a later             touched is replaced by the run's winner.                                                to three runs after an update)
+    run wins with the merged label.
+20  A comb builds a chain of 255          serious   Lookups split paths, and the throughput     Specification 4.4, 4.5                      labels run (comb shapes and a frame above
+    labels, so lookups take hundreds of             bound states chain length. The outcome is                                               the bound)
+    reads.                                          unchanged, only its timing.
+21  The reset synchronizer's first,       serious   A three-stage chain: the synchronized       Specification 5.2                           crossings check of the sign-off, resets run
+    possibly metastable, stage stops the            second stage stops the ports and the
+    ports.                                          third resets the logic.
+22  The port-A budget does not follow     minor     The bound is restated with runs, live       Specification 4.5                           workload run
+    from 256 runs a row.                            labels and chain length.
+23  A MERGE needs two record reads.       minor     Stated. The workload stays within the       Specification 4.6                           workload run
+                                                    bound.
+24  Path compression that rewrites a      minor     Such writes keep the state and tag.         Specification 3.1                           labeler unit bench
+    tag moves a release.
+25  The ordering table misses an MBIST    minor     Each case is given an outcome.              Specification 2.8, interface 6              frames run, apb run
+    against a held start of frame, a
+    disabled held beat, a transfer at a
+    start of frame and CLEAR against an
+    event.
+26  The frame flush can take about        minor     Stated.                                     Specification 4.5                           none needed
+    2,050 cycles, not 1,600.
+27  A row holds up to 1,023 runs, not     minor     Corrected. It still fits a bank.            Specification 2.7                           none needed
+    1,022.
+==  ====================================  ========  ==========================================  ==========================================  ===========================================
+
+The specification review also checked without a fault: every bit width of
+sections 2 and 3 at its worst case (``k1`` and ``k2`` stay within 403,844
+in magnitude, so the default threshold never flags), the record and memory
+sizes, the labeling rules over 300 random frames against connected
+components, the tag width, the three-pass flush, the independence of blob
+order from timing, and the minimum reset lengths.
