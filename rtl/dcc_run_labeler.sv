@@ -1,0 +1,1414 @@
+// ---------------------------------------------------------------------------
+// dcc_run_labeler.sv    single-pass union-find run labeler
+// ---------------------------------------------------------------------------
+
+module dcc_run_labeler (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        run_valid,
+  output logic        run_ready,
+  input  logic [1:0]  run_type,
+  input  logic [10:0] run_row,
+  input  logic [10:0] run_first,
+  input  logic [10:0] run_last,
+  input  logic [26:0] run_sum,
+  input  logic [15:0] run_peak,
+
+  output logic        ev_valid,
+  input  logic        ev_ready,
+  output logic [1:0]  ev_type,
+  output logic [8:0]  ev_label,
+  output logic [8:0]  ev_other,
+  output logic [10:0] ev_row,
+  output logic [10:0] ev_first,
+  output logic [10:0] ev_last,
+  output logic [26:0] ev_sum,
+  output logic [15:0] ev_peak,
+
+  input  logic        init_start,
+  output logic        labeler_idle,
+  output logic        frame_flushed,
+  output logic        st_run_drop,
+
+  input  logic        bist_mode,
+  input  logic        bist_req,
+  input  logic        bist_we,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_value,
+  input  logic        bist_port_b,
+  output logic [4:0]  bist_mismatch
+);
+
+  // ---------------------------------------------------------------------------
+  // Encodings and sizes
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] TOKEN_RUN       = 2'd0;
+  localparam logic [1:0] TOKEN_END_FRAME = 2'd2;
+
+  localparam logic [1:0] EV_NEW   = 2'd0;
+  localparam logic [1:0] EV_ADD   = 2'd1;
+  localparam logic [1:0] EV_MERGE = 2'd2;
+  localparam logic [1:0] EV_CLOSE = 2'd3;
+
+  localparam logic [1:0] STATE_FREE     = 2'd0;
+  localparam logic [1:0] STATE_ROOT     = 2'd1;
+  localparam logic [1:0] STATE_MERGED   = 2'd2;
+  localparam logic [1:0] STATE_RELEASED = 2'd3;
+
+  localparam logic [1:0] READ_LOOKUP = 2'd0;
+  localparam logic [1:0] READ_SCAN   = 2'd1;
+  localparam logic [1:0] READ_SWEEP  = 2'd2;
+
+  localparam logic [1:0] SLOT_NEED   = 2'd0;
+  localparam logic [1:0] SLOT_FLIGHT = 2'd1;
+  localparam logic [1:0] SLOT_DONE   = 2'd2;
+
+  localparam int WINDOW = 8;
+  localparam int MERGES = 4;
+  localparam int CLOSES = 4;
+  localparam int QUEUE  = 4;
+
+  localparam logic [8:0] LABEL_LAST  = 9'd511;
+  localparam logic [9:0] LABEL_COUNT = 10'd511;
+
+  function automatic logic [15:0] equiv_word(input logic [1:0] state,
+                                             input logic [1:0] tag,
+                                             input logic [8:0] parent);
+    return {state, tag, 3'b000, parent};
+  endfunction
+
+  function automatic logic [8:0] next_label(input logic [8:0] label);
+    return (label == LABEL_LAST) ? 9'd1 : label + 9'd1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  // frame and row control
+  logic        init_busy_q;
+  logic [8:0]  init_addr_q;
+  logic        frame_open_q;
+  logic        flushing_q;
+  logic [1:0]  flush_left_q;
+  logic        had_row_q;
+  logic [1:0]  row_tag_q;
+  logic [9:0]  cur_count_q;
+  logic [9:0]  prev_count_q;
+  logic [8:0]  cursor_q;
+  logic        frame_flushed_q;
+  logic        st_run_drop_q;
+
+  // sweep
+  logic        sweep_active_q;
+  logic [8:0]  sweep_ptr_q;
+
+  // previous-row fetch
+  logic [9:0]  fetch_ptr_q;
+  logic        fetch1_valid_q;
+  logic        fetch1_two_q;
+  logic        fetch2_valid_q;
+  logic        fetch2_two_q;
+
+  // previous-run window
+  logic [2:0]  win_head_q;
+  logic [2:0]  win_tail_q;
+  logic [3:0]  win_count_q;
+  logic [WINDOW-1:0][10:0] slot_first_q;
+  logic [WINDOW-1:0][10:0] slot_last_q;
+  logic [WINDOW-1:0][8:0]  slot_label_q;
+  logic [WINDOW-1:0][1:0]  slot_state_q;
+  logic [WINDOW-1:0][8:0]  slot_root_q;
+  logic [WINDOW-1:0][1:0]  slot_hop_q;
+  logic [WINDOW-1:0][1:0]  slot_tag_q;
+
+  // port A read pipeline
+  logic        read1_valid_q;
+  logic [1:0]  read1_kind_q;
+  logic [8:0]  read1_addr_q;
+  logic [2:0]  read1_slot_q;
+  logic        read2_valid_q;
+  logic [1:0]  read2_kind_q;
+  logic [8:0]  read2_addr_q;
+  logic [2:0]  read2_slot_q;
+
+  // port B write history
+  logic        write1_valid_q;
+  logic [8:0]  write1_addr_q;
+  logic [15:0] write1_data_q;
+  logic        write2_valid_q;
+  logic [8:0]  write2_addr_q;
+  logic [15:0] write2_data_q;
+
+  // walk
+  logic        best_valid_q;
+  logic [8:0]  best_q;
+  logic        new_wait_q;
+
+  // allocation
+  logic [8:0]  scan_ptr_q;
+  logic [9:0]  scan_count_q;
+  logic [QUEUE-1:0][8:0] queue_label_q;
+  logic [1:0]  queue_head_q;
+  logic [1:0]  queue_tail_q;
+  logic [2:0]  queue_count_q;
+
+  // pending merges
+  logic [MERGES-1:0][8:0] cam_loser_q;
+  logic [MERGES-1:0][8:0] cam_target_q;
+  logic [MERGES-1:0] cam_valid_q;
+  logic [MERGES-1:0] cam_written_q;
+  logic [1:0]  cam_head_q;
+  logic [1:0]  cam_tail_q;
+  logic [1:0]  cam_write_ptr_q;
+  logic [2:0]  cam_count_q;
+  logic [2:0]  cam_unwritten_q;
+  logic [2:0]  cam_final_q;
+
+  // commit
+  logic        commit_valid_q;
+  logic        commit_bank_q;
+  logic [2:0]  commit_age_q;
+  logic        commit_blocked_q;
+  logic        commit_drop_q;
+  logic        commit_new_q;
+  logic [8:0]  commit_label_q;
+  logic [9:0]  commit_index_q;
+  logic [10:0] commit_row_q;
+  logic [10:0] commit_first_q;
+  logic [10:0] commit_last_q;
+  logic [26:0] commit_sum_q;
+  logic [15:0] commit_peak_q;
+
+  // path compression
+  logic        compress_valid_q;
+  logic [8:0]  compress_addr_q;
+  logic [15:0] compress_data_q;
+
+  // event output
+  logic [CLOSES-1:0][8:0] close_label_q;
+  logic [1:0]  close_head_q;
+  logic [1:0]  close_tail_q;
+  logic [2:0]  close_count_q;
+  logic        out_valid_q;
+  logic        hold_out_q;
+  logic [95:0] out_q;
+
+  // equivalence and run macros
+  logic        equiv_rd_req;
+  logic [8:0]  equiv_rd_addr;
+  logic [15:0] equiv_rd_data;
+  logic        equiv_wr_req;
+  logic [8:0]  equiv_wr_addr;
+  logic [15:0] equiv_wr_data;
+
+  logic [3:0]       runs_req;
+  logic [3:0]       runs_we;
+  logic [3:0][8:0]  runs_addr;
+  logic [3:0][31:0] runs_wdata;
+  logic [3:0][31:0] runs_rdata;
+
+  // ---------------------------------------------------------------------------
+  // Token decode
+  // ---------------------------------------------------------------------------
+
+  logic restart;
+  logic token_run;
+  logic token_end;
+  logic frame_start;
+  logic walking;
+  logic closing;
+
+  assign restart     = init_start;
+  assign token_run   = run_valid && (run_type == TOKEN_RUN);
+  assign token_end   = run_valid && (run_type != TOKEN_RUN);
+  assign frame_start = run_valid && !frame_open_q && !init_busy_q && !restart;
+  assign walking     = frame_open_q && !flushing_q;
+  assign closing     = walking && token_end;
+
+  // ---------------------------------------------------------------------------
+  // Control clock
+  // ---------------------------------------------------------------------------
+
+  // Control state moves only with a frame, the initialization or events still
+  // queued, so the whole group stops between frames.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = init_busy_q || frame_open_q || run_valid || restart
+                       || (close_count_q != 3'd0) || out_valid_q || frame_flushed_q || st_run_drop_q;
+
+  dcc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read result forwarding
+  // ---------------------------------------------------------------------------
+
+  // A read of cycle t returns in t + 2 without the port B writes of t and
+  // t + 1. Those are taken from the write history, newest first. A read that
+  // met a write to its own address was never issued and resolves here too.
+  logic [15:0] read_word;
+  logic [1:0]  read_state;
+  logic [1:0]  read_tag;
+  logic [8:0]  read_parent;
+  logic        read2_lookup;
+  logic        read2_scan;
+  logic        read2_sweep;
+
+  always_comb begin
+    read_word = equiv_rd_data;
+    if (write2_valid_q && (write2_addr_q == read2_addr_q)) begin
+      read_word = write2_data_q;
+    end
+    if (write1_valid_q && (write1_addr_q == read2_addr_q)) begin
+      read_word = write1_data_q;
+    end
+  end
+
+  assign read_state   = read_word[15:14];
+  assign read_tag     = read_word[13:12];
+  assign read_parent  = read_word[8:0];
+  assign read2_lookup = read2_valid_q && (read2_kind_q == READ_LOOKUP);
+  assign read2_scan   = read2_valid_q && (read2_kind_q == READ_SCAN);
+  assign read2_sweep  = read2_valid_q && (read2_kind_q == READ_SWEEP);
+
+  // ---------------------------------------------------------------------------
+  // Sweep decisions
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  tag_old;
+  logic        sweep_close;
+  logic        sweep_release;
+  logic        sweep_free;
+  logic        sweep_write;
+  logic [15:0] sweep_write_data;
+  logic        sweep_push;
+
+  assign tag_old          = row_tag_q - 2'd2;
+  assign sweep_close      = read2_sweep && (read_state == STATE_ROOT) && (read_tag == tag_old);
+  assign sweep_release    = read2_sweep && (read_state == STATE_MERGED) && (read_tag == tag_old);
+  assign sweep_free       = read2_sweep && (read_state == STATE_RELEASED) && (read_tag != row_tag_q);
+  assign sweep_write      = sweep_close || sweep_release || sweep_free;
+  assign sweep_write_data = sweep_free ? 16'd0 : equiv_word(STATE_RELEASED, row_tag_q, 9'd0);
+  assign sweep_push       = sweep_close;
+
+  // ---------------------------------------------------------------------------
+  // Allocation scan results
+  // ---------------------------------------------------------------------------
+
+  logic scan_take;
+
+  assign scan_take = read2_scan
+                  && ((read_state == STATE_FREE)
+                   || ((read_state == STATE_RELEASED) && (read_tag != row_tag_q)));
+
+  // ---------------------------------------------------------------------------
+  // Window head
+  // ---------------------------------------------------------------------------
+
+  logic        head_present;
+  logic [10:0] head_first;
+  logic [10:0] head_last;
+  logic [1:0]  head_state;
+  logic [8:0]  head_root;
+
+  assign head_present = (win_count_q != 4'd0);
+  assign head_first   = slot_first_q[win_head_q];
+  assign head_last    = slot_last_q[win_head_q];
+  assign head_state   = slot_state_q[win_head_q];
+  assign head_root    = slot_root_q[win_head_q];
+
+  // ---------------------------------------------------------------------------
+  // Walk
+  // ---------------------------------------------------------------------------
+
+  logic        walk_on;
+  logic        head_skip;
+  logic        head_touch;
+  logic        head_keep;
+  logic        head_has_root;
+  logic        root_below_best;
+  logic        merge_need;
+  logic        cam_space;
+  logic        touch_step;
+  logic        skip_step;
+  logic        pop;
+  logic        merge_fire;
+  logic [8:0]  merge_loser;
+  logic [8:0]  merge_winner;
+  logic        best_next_valid;
+  logic [8:0]  best_next;
+  logic        fetch_all_done;
+  logic        run_end_point;
+  logic        final_valid;
+  logic [8:0]  final_label;
+  logic        scan_exhausted;
+  logic        commit_free;
+  logic        finalize;
+  logic        finalize_new;
+  logic        finalize_drop;
+  logic        new_wait;
+  logic        end_row_accept;
+  logic        end_frame_accept;
+  logic        quiet;
+
+  assign walk_on         = walking && token_run;
+  assign head_skip       = ({1'b0, head_last} + 12'd1) < {1'b0, run_first};
+  assign head_touch      = !head_skip && ({1'b0, head_first} <= ({1'b0, run_last} + 12'd1));
+  assign head_keep       = (head_last > run_last);
+  assign head_has_root   = (head_root != 9'd0);
+  assign root_below_best = (head_root < best_q);
+  assign merge_need      = head_has_root && best_valid_q && (head_root != best_q);
+  assign cam_space       = (cam_count_q != MERGES[2:0]);
+
+  assign touch_step = walk_on && head_present && head_touch && (head_state == SLOT_DONE)
+                   && (!merge_need || cam_space);
+  assign skip_step  = walk_on && head_present && head_skip;
+  assign pop        = skip_step || (touch_step && !head_keep);
+  assign merge_fire = touch_step && merge_need;
+
+  // Compare and select of the smallest root. Held roots are kept canonical
+  // by every merge, so the head root needs no further forwarding here.
+  assign merge_loser  = root_below_best ? best_q : head_root;
+  assign merge_winner = root_below_best ? head_root : best_q;
+
+  always_comb begin
+    best_next_valid = best_valid_q;
+    best_next       = best_q;
+    if (head_has_root) begin
+      best_next_valid = 1'b1;
+      if (!best_valid_q || root_below_best) begin
+        best_next = head_root;
+      end
+    end
+  end
+
+  assign fetch_all_done = (fetch_ptr_q >= prev_count_q) && !fetch1_valid_q && !fetch2_valid_q;
+
+  // A run ends its walk at the first previous run beyond it, after the last
+  // previous run, or on a previous run that reaches past it.
+  assign run_end_point = walk_on
+                      && ((!head_present && fetch_all_done)
+                       || (head_present && !head_skip && !head_touch)
+                       || (touch_step && head_keep));
+
+  assign final_valid = (touch_step && head_keep) ? best_next_valid : best_valid_q;
+  assign final_label = (touch_step && head_keep) ? best_next : best_q;
+
+  assign commit_free   = !commit_valid_q;
+  assign finalize      = run_end_point && commit_free
+                      && (final_valid || (queue_count_q != 3'd0) || scan_exhausted);
+  assign finalize_new  = finalize && !final_valid && (queue_count_q != 3'd0);
+  assign finalize_drop = finalize && !final_valid && (queue_count_q == 3'd0);
+  assign new_wait      = run_end_point && !final_valid && (queue_count_q == 3'd0) && !scan_exhausted;
+
+  // ---------------------------------------------------------------------------
+  // Row end
+  // ---------------------------------------------------------------------------
+
+  logic sweep_done;
+
+  assign quiet = !commit_valid_q && !compress_valid_q && sweep_done
+              && !fetch1_valid_q && !fetch2_valid_q
+              && !(read1_valid_q && (read1_kind_q != READ_SWEEP))
+              && !(read2_valid_q && (read2_kind_q != READ_SWEEP))
+              && (win_count_q == 4'd0);
+
+  assign end_row_accept   = closing && (run_type != TOKEN_END_FRAME) && quiet;
+  assign end_frame_accept = closing && (run_type == TOKEN_END_FRAME) && quiet;
+
+  assign run_ready = finalize || end_row_accept || end_frame_accept;
+
+  // ---------------------------------------------------------------------------
+  // Lookup issue
+  // ---------------------------------------------------------------------------
+
+  logic       lookup_want;
+  logic [2:0] lookup_pick;
+
+  always_comb begin
+    lookup_want = 1'b0;
+    lookup_pick = win_head_q;
+    for (int i = WINDOW - 1; i >= 0; i--) begin
+      if ((i < int'(win_count_q)) && (slot_state_q[win_head_q + 3'(i)] == SLOT_NEED)) begin
+        lookup_want = 1'b1;
+        lookup_pick = win_head_q + 3'(i);
+      end
+    end
+    lookup_want = lookup_want && walking && !closing;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup results
+  // ---------------------------------------------------------------------------
+
+  logic        cam_hit;
+  logic [8:0]  cam_hit_target;
+  logic        lookup_follow;
+  logic        lookup_resolved;
+  logic [8:0]  lookup_raw_root;
+  logic [8:0]  lookup_root;
+  logic        compress_request;
+
+  always_comb begin
+    cam_hit        = 1'b0;
+    cam_hit_target = 9'd0;
+    for (int k = 0; k < MERGES; k++) begin
+      if (cam_valid_q[k] && (cam_loser_q[k] == read2_addr_q)) begin
+        cam_hit        = 1'b1;
+        cam_hit_target = cam_target_q[k];
+      end
+    end
+  end
+
+  // A merge decided in this cycle is applied to the arriving root as well.
+  assign lookup_follow    = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
+  assign lookup_resolved  = read2_lookup && !lookup_follow;
+  assign lookup_raw_root  = cam_hit ? cam_hit_target : read2_addr_q;
+  assign lookup_root      = (merge_fire && (lookup_raw_root == merge_loser)) ? merge_winner
+                                                                            : lookup_raw_root;
+  assign compress_request = lookup_resolved
+                         && ((slot_hop_q[read2_slot_q] == 2'd2)
+                          || ((slot_hop_q[read2_slot_q] == 2'd1) && cam_hit));
+
+  // ---------------------------------------------------------------------------
+  // Allocation scan control
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] scan_inflight;
+  logic       scan_want;
+
+  assign scan_inflight  = {1'b0, read1_valid_q && (read1_kind_q == READ_SCAN)}
+                        + {1'b0, read2_scan};
+  assign scan_want      = walking && !closing && (scan_count_q != LABEL_COUNT)
+                       && (({1'b0, queue_count_q} + {2'b00, scan_inflight}) < 4'(QUEUE));
+  assign scan_exhausted = (queue_count_q == 3'd0) && (scan_count_q == LABEL_COUNT)
+                       && (scan_inflight == 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Event output room
+  // ---------------------------------------------------------------------------
+
+  // CLOSE events wait in their own queue, and every sweep read in flight
+  // keeps a place in it, so a sweep result never waits. Commit events go
+  // through one output register.
+  logic [1:0] sweep_inflight;
+  logic       sweep_room;
+  logic       present_close;
+  logic       present_out;
+  logic       close_pop;
+  logic       out_pop;
+  logic       commit_room;
+
+  assign sweep_inflight = {1'b0, read1_valid_q && (read1_kind_q == READ_SWEEP)}
+                        + {1'b0, read2_sweep};
+  assign sweep_room     = ({1'b0, close_count_q} + {2'b00, sweep_inflight}) < 4'(CLOSES);
+
+  // A CLOSE goes first unless a commit event is already on offer, so a label
+  // closed by one row's sweep leaves before its NEW in a later row.
+  assign present_close = (close_count_q != 3'd0) && !hold_out_q;
+  assign present_out   = !present_close && out_valid_q;
+  assign close_pop     = present_close && ev_ready;
+  assign out_pop       = present_out && ev_ready;
+  assign commit_room   = !out_valid_q || out_pop;
+
+  // ---------------------------------------------------------------------------
+  // Port A arbitration
+  // ---------------------------------------------------------------------------
+
+  // Lookups first, then a scan that a run is waiting for, then the sweep,
+  // then scan prefetch. The sweep also yields while a run commits, so that a
+  // pass of sweep writes cannot hold port B from the commit.
+  logic       sweep_want;
+  logic       grant_lookup;
+  logic       grant_scan;
+  logic       grant_sweep;
+  logic       read_issue;
+  logic [1:0] read_kind;
+  logic [8:0] read_addr;
+
+  assign sweep_want   = sweep_active_q && sweep_room && !commit_valid_q;
+  assign grant_lookup = lookup_want;
+  assign grant_scan   = !lookup_want && scan_want && (new_wait_q || !sweep_want);
+  assign grant_sweep  = !lookup_want && sweep_want && !(scan_want && new_wait_q);
+  assign read_issue   = grant_lookup || grant_scan || grant_sweep;
+
+  always_comb begin
+    read_kind = READ_SWEEP;
+    read_addr = sweep_ptr_q;
+    if (grant_lookup) begin
+      read_kind = READ_LOOKUP;
+      read_addr = slot_root_q[lookup_pick];
+    end
+    else if (grant_scan) begin
+      read_kind = READ_SCAN;
+      read_addr = scan_ptr_q;
+    end
+  end
+
+
+  // ---------------------------------------------------------------------------
+  // Commit
+  // ---------------------------------------------------------------------------
+
+  logic        commit_merge;
+  logic        commit_final;
+  logic        commit_forced;
+  logic        commit_needs_port;
+  logic        port_b_free;
+  logic        commit_go;
+  logic        commit_port_go;
+  logic        commit_write_go;
+  logic        commit_final_go;
+  logic [8:0]  commit_wr_addr;
+  logic [15:0] commit_wr_data;
+  logic [95:0] commit_event;
+
+  // Losers of a finished run are written one a cycle, each with its MERGE
+  // event, before the run's ADD or NEW. When the pending-merge table is full
+  // in the middle of a run, its oldest loser is written early, pointing at
+  // the run's current best root.
+  assign commit_merge      = commit_valid_q && (cam_final_q != 3'd0);
+  assign commit_final      = commit_valid_q && (cam_final_q == 3'd0);
+  assign commit_forced     = !commit_valid_q && (cam_count_q == MERGES[2:0])
+                          && (cam_unwritten_q != 3'd0);
+  assign commit_needs_port = commit_merge || commit_forced || (commit_final && !commit_drop_q);
+  assign port_b_free       = !init_busy_q && !sweep_write;
+  assign commit_go         = commit_needs_port ? (port_b_free && commit_room) : commit_final;
+  assign commit_port_go    = commit_go && commit_needs_port;
+  assign commit_write_go   = commit_go && (commit_merge || commit_forced);
+  assign commit_final_go   = commit_go && commit_final;
+
+  always_comb begin
+    commit_wr_addr = cam_loser_q[cam_write_ptr_q];
+    commit_wr_data = equiv_word(STATE_MERGED, row_tag_q,
+                                commit_forced ? cam_target_q[cam_write_ptr_q] : commit_label_q);
+    commit_event   = {EV_MERGE, commit_wr_data[8:0], cam_loser_q[cam_write_ptr_q], 76'd0};
+    if (commit_final) begin
+      commit_wr_addr = commit_label_q;
+      commit_wr_data = equiv_word(STATE_ROOT, row_tag_q, commit_label_q);
+      commit_event   = {commit_new_q ? EV_NEW : EV_ADD, commit_label_q, 9'd0, commit_row_q,
+                        commit_first_q, commit_last_q, commit_sum_q, commit_peak_q};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port B arbitration
+  // ---------------------------------------------------------------------------
+
+  // Initialization owns the port. A sweep write goes out in the cycle of its
+  // decision and is never held, because a held write could land after the
+  // allocation of the same label.
+  logic compress_go;
+
+  assign compress_go = compress_valid_q && port_b_free && !commit_port_go;
+
+  always_comb begin
+    equiv_wr_req  = 1'b1;
+    equiv_wr_addr = init_addr_q;
+    equiv_wr_data = 16'd0;
+    if (init_busy_q) begin
+      equiv_wr_addr = init_addr_q;
+      equiv_wr_data = 16'd0;
+    end
+    else if (sweep_write) begin
+      equiv_wr_addr = read2_addr_q;
+      equiv_wr_data = sweep_write_data;
+    end
+    else if (commit_port_go) begin
+      equiv_wr_addr = commit_wr_addr;
+      equiv_wr_data = commit_wr_data;
+    end
+    else if (compress_go) begin
+      equiv_wr_addr = compress_addr_q;
+      equiv_wr_data = compress_data_q;
+    end
+    else begin
+      equiv_wr_req = 1'b0;
+    end
+  end
+
+  // A read that meets a port B write to its address is not issued, and its
+  // result is taken from the write history. The address compares are formed
+  // beside the write decisions, which come late in the cycle.
+  logic read_collides;
+
+  assign read_collides = init_busy_q
+                      || (sweep_write && (read2_addr_q == read_addr))
+                      || (commit_port_go && (commit_wr_addr == read_addr))
+                      || (compress_go && (compress_addr_q == read_addr));
+
+  assign equiv_rd_addr = read_addr;
+  assign equiv_rd_req  = read_issue && !read_collides;
+
+  // ---------------------------------------------------------------------------
+  // Event output
+  // ---------------------------------------------------------------------------
+
+  logic out_clk;
+
+  assign ev_valid = present_close || present_out;
+  assign ev_type  = present_close ? EV_CLOSE : out_q[95:94];
+  assign ev_label = present_close ? close_label_q[close_head_q] : out_q[93:85];
+  assign ev_other = out_q[84:76];
+  assign ev_row   = out_q[75:65];
+  assign ev_first = out_q[64:54];
+  assign ev_last  = out_q[53:43];
+  assign ev_sum   = out_q[42:16];
+  assign ev_peak  = out_q[15:0];
+
+  for (genvar k = 0; k < CLOSES; k++) begin : g_close
+    logic close_clk;
+
+    dcc_clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (sweep_push && (close_tail_q == 2'(k))),
+      .test_enable (scan_en),
+      .gclk        (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
+      close_label_q[k] <= read2_addr_q;
+    end
+  end
+
+  dcc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (commit_port_go),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_q <= commit_event;
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_head_q  <= 2'd0;
+      close_tail_q  <= 2'd0;
+      close_count_q <= 3'd0;
+      out_valid_q   <= 1'b0;
+      hold_out_q    <= 1'b0;
+    end
+    else if (restart) begin
+      close_head_q  <= 2'd0;
+      close_tail_q  <= 2'd0;
+      close_count_q <= 3'd0;
+      out_valid_q   <= 1'b0;
+      hold_out_q    <= 1'b0;
+    end
+    else begin
+      if (sweep_push) begin
+        close_tail_q <= close_tail_q + 2'd1;
+      end
+      if (close_pop) begin
+        close_head_q <= close_head_q + 2'd1;
+      end
+      close_count_q <= close_count_q + {2'b00, sweep_push} - {2'b00, close_pop};
+      out_valid_q   <= commit_port_go || (out_valid_q && !out_pop);
+      hold_out_q    <= present_out && !ev_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Initialization and frame control
+  // ---------------------------------------------------------------------------
+
+  logic row_start;
+  logic flush_pass_start;
+  logic flush_end;
+
+  assign sweep_done       = !sweep_active_q && (sweep_inflight == 2'd0);
+  assign row_start        = frame_start || end_row_accept;
+  assign flush_pass_start = flushing_q && sweep_done && (flush_left_q != 2'd0);
+  assign flush_end        = flushing_q && sweep_done && (flush_left_q == 2'd0)
+                         && (close_count_q == 3'd0) && !out_valid_q;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy_q     <= 1'b1;
+      init_addr_q     <= 9'd0;
+      frame_open_q    <= 1'b0;
+      flushing_q      <= 1'b0;
+      flush_left_q    <= 2'd0;
+      had_row_q       <= 1'b0;
+      row_tag_q       <= 2'd0;
+      cur_count_q     <= 10'd0;
+      prev_count_q    <= 10'd0;
+      cursor_q        <= 9'd1;
+      frame_flushed_q <= 1'b0;
+      st_run_drop_q   <= 1'b0;
+      sweep_active_q  <= 1'b0;
+      sweep_ptr_q     <= 9'd1;
+    end
+    else if (restart) begin
+      init_busy_q     <= 1'b1;
+      init_addr_q     <= 9'd0;
+      frame_open_q    <= 1'b0;
+      flushing_q      <= 1'b0;
+      flush_left_q    <= 2'd0;
+      frame_flushed_q <= 1'b0;
+      st_run_drop_q   <= 1'b0;
+      sweep_active_q  <= 1'b0;
+    end
+    else begin
+      frame_flushed_q <= flush_end;
+      st_run_drop_q   <= commit_final_go && commit_drop_q;
+
+      // initialization
+      if (init_busy_q) begin
+        init_addr_q <= init_addr_q + 9'd1;
+        if (init_addr_q == 9'd511) begin
+          init_busy_q <= 1'b0;
+        end
+      end
+
+      // frame start
+      if (frame_start) begin
+        frame_open_q <= 1'b1;
+        had_row_q    <= 1'b0;
+        row_tag_q    <= run_row[1:0];
+        cur_count_q  <= 10'd0;
+        prev_count_q <= 10'd0;
+        cursor_q     <= 9'd1;
+      end
+
+      // runs of the row
+      if (finalize) begin
+        cur_count_q <= cur_count_q + 10'd1;
+      end
+      if (finalize_new) begin
+        cursor_q <= next_label(queue_label_q[queue_head_q]);
+      end
+
+      // row end
+      if (end_row_accept) begin
+        had_row_q    <= 1'b1;
+        row_tag_q    <= row_tag_q + 2'd1;
+        cur_count_q  <= 10'd0;
+        prev_count_q <= cur_count_q;
+      end
+
+      // frame end and flush passes
+      if (end_frame_accept) begin
+        flushing_q   <= 1'b1;
+        flush_left_q <= had_row_q ? 2'd2 : 2'd3;
+      end
+      if (flush_pass_start) begin
+        row_tag_q    <= row_tag_q + 2'd1;
+        flush_left_q <= flush_left_q - 2'd1;
+      end
+      if (flush_end) begin
+        flushing_q   <= 1'b0;
+        frame_open_q <= 1'b0;
+      end
+
+      // sweep pass
+      if (end_row_accept || flush_pass_start) begin
+        sweep_active_q <= 1'b1;
+        sweep_ptr_q    <= 9'd1;
+      end
+      else if (grant_sweep) begin
+        sweep_ptr_q <= sweep_ptr_q + 9'd1;
+        if (sweep_ptr_q == LABEL_LAST) begin
+          sweep_active_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign labeler_idle  = !init_busy_q && !frame_open_q;
+  assign frame_flushed = frame_flushed_q;
+  assign st_run_drop   = st_run_drop_q;
+
+  // ---------------------------------------------------------------------------
+  // Previous-row fetch
+  // ---------------------------------------------------------------------------
+
+  logic        fetch_issue;
+  logic        fetch_two;
+  logic [4:0]  window_claimed;
+  logic        prev_bank;
+  logic [31:0] prev_even_word;
+  logic [31:0] prev_odd_word;
+
+  assign window_claimed = {1'b0, win_count_q}
+                        + (fetch1_valid_q ? 5'd2 : 5'd0)
+                        + (fetch2_valid_q ? 5'd2 : 5'd0);
+  assign fetch_issue    = walking && !closing && (fetch_ptr_q < prev_count_q)
+                       && (window_claimed <= 5'(WINDOW - 2));
+  assign fetch_two      = (fetch_ptr_q + 10'd1) < prev_count_q;
+
+  // bank of the previous row
+  assign prev_bank      = !row_tag_q[0];
+  assign prev_even_word = prev_bank ? runs_rdata[2] : runs_rdata[0];
+  assign prev_odd_word  = prev_bank ? runs_rdata[3] : runs_rdata[1];
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr_q    <= 10'd0;
+      fetch1_valid_q <= 1'b0;
+      fetch1_two_q   <= 1'b0;
+      fetch2_valid_q <= 1'b0;
+      fetch2_two_q   <= 1'b0;
+    end
+    else if (restart || row_start || closing) begin
+      fetch_ptr_q    <= 10'd0;
+      fetch1_valid_q <= 1'b0;
+      fetch2_valid_q <= 1'b0;
+    end
+    else begin
+      if (fetch_issue) begin
+        fetch_ptr_q <= fetch_ptr_q + 10'd2;
+      end
+      fetch1_valid_q <= fetch_issue;
+      fetch1_two_q   <= fetch_two;
+      fetch2_valid_q <= fetch1_valid_q;
+      fetch2_two_q   <= fetch1_two_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window slots
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  push_slot0;
+  logic [2:0]  push_slot1;
+  logic        push0;
+  logic        push1;
+
+  assign push_slot0 = win_tail_q;
+  assign push_slot1 = win_tail_q + 3'd1;
+  assign push0      = fetch2_valid_q;
+  assign push1      = fetch2_valid_q && fetch2_two_q;
+
+  logic [WINDOW-1:0]       slot_push;
+  logic [WINDOW-1:0][31:0] slot_word;
+
+  for (genvar k = 0; k < WINDOW; k++) begin : g_slot
+    logic slot_clk;
+
+    assign slot_push[k] = (push0 && (push_slot0 == 3'(k))) || (push1 && (push_slot1 == 3'(k)));
+    assign slot_word[k] = (push0 && (push_slot0 == 3'(k))) ? prev_even_word : prev_odd_word;
+
+    dcc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_push[k]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_label_q[k] <= slot_word[k][30:22];
+      slot_first_q[k] <= slot_word[k][21:11];
+      slot_last_q[k]  <= slot_word[k][10:0];
+    end
+  end
+
+  // Lookup state and held roots of all slots
+  logic slot_state_enable;
+  logic slot_state_clk;
+
+  assign slot_state_enable = push0 || read_issue || read2_lookup || merge_fire;
+
+  dcc_clock_gate u_slot_state_gate (
+    .clk         (clk),
+    .enable      (slot_state_enable),
+    .test_enable (scan_en),
+    .gclk        (slot_state_clk)
+  );
+
+  always_ff @(posedge slot_state_clk) begin
+    for (int k = 0; k < WINDOW; k++) begin
+      if (slot_push[k]) begin
+        slot_state_q[k] <= (slot_word[k][30:22] == 9'd0) ? SLOT_DONE : SLOT_NEED;
+        slot_root_q[k]  <= slot_word[k][30:22];
+        slot_hop_q[k]   <= 2'd0;
+      end
+      else if (grant_lookup && (lookup_pick == 3'(k))) begin
+        slot_state_q[k] <= SLOT_FLIGHT;
+      end
+      else if (read2_lookup && (read2_slot_q == 3'(k))) begin
+        if (lookup_follow) begin
+          slot_state_q[k] <= SLOT_NEED;
+          slot_root_q[k]  <= read_parent;
+          if (slot_hop_q[k] == 2'd0) begin
+            slot_tag_q[k] <= read_tag;
+          end
+          if (slot_hop_q[k] != 2'd2) begin
+            slot_hop_q[k] <= slot_hop_q[k] + 2'd1;
+          end
+        end
+        else begin
+          slot_state_q[k] <= SLOT_DONE;
+          slot_root_q[k]  <= lookup_root;
+        end
+      end
+      else if (merge_fire && (slot_state_q[k] == SLOT_DONE) && (slot_root_q[k] == merge_loser)) begin
+        slot_root_q[k] <= merge_winner;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_head_q  <= 3'd0;
+      win_tail_q  <= 3'd0;
+      win_count_q <= 4'd0;
+    end
+    else if (restart || row_start || closing) begin
+      win_head_q  <= 3'd0;
+      win_tail_q  <= 3'd0;
+      win_count_q <= 4'd0;
+    end
+    else begin
+      win_tail_q  <= win_tail_q + {2'b00, push0} + {2'b00, push1};
+      win_head_q  <= win_head_q + {2'b00, pop};
+      win_count_q <= win_count_q + {3'b000, push0} + {3'b000, push1} - {3'b000, pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port A read pipeline
+  // ---------------------------------------------------------------------------
+
+  // Lookups of a slot that the walk drops are cancelled, and at a row end all
+  // lookups and scans are cancelled. Sweep reads always complete.
+  logic kill_read1;
+  logic keep_issue;
+
+  assign keep_issue = read_issue && !(closing && (read_kind != READ_SWEEP))
+                   && !(pop && grant_lookup && (lookup_pick == win_head_q));
+  assign kill_read1 = (closing && (read1_kind_q != READ_SWEEP))
+                   || (pop && (read1_kind_q == READ_LOOKUP) && (read1_slot_q == win_head_q));
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid_q  <= 1'b0;
+      read2_valid_q  <= 1'b0;
+      write1_valid_q <= 1'b0;
+      write2_valid_q <= 1'b0;
+    end
+    else if (restart) begin
+      read1_valid_q  <= 1'b0;
+      read2_valid_q  <= 1'b0;
+      write1_valid_q <= 1'b0;
+      write2_valid_q <= 1'b0;
+    end
+    else begin
+      read1_valid_q  <= keep_issue;
+      read2_valid_q  <= read1_valid_q && !kill_read1;
+      write1_valid_q <= equiv_wr_req;
+      write2_valid_q <= write1_valid_q;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    read1_kind_q  <= read_kind;
+    read1_addr_q  <= read_addr;
+    read1_slot_q  <= lookup_pick;
+    read2_kind_q  <= read1_kind_q;
+    read2_addr_q  <= read1_addr_q;
+    read2_slot_q  <= read1_slot_q;
+    write1_addr_q <= equiv_wr_addr;
+    write1_data_q <= equiv_wr_data;
+    write2_addr_q <= write1_addr_q;
+    write2_data_q <= write1_data_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Walk state
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid_q <= 1'b0;
+      best_q       <= 9'd0;
+      new_wait_q   <= 1'b0;
+    end
+    else if (restart || row_start) begin
+      best_valid_q <= 1'b0;
+      new_wait_q   <= 1'b0;
+    end
+    else begin
+      new_wait_q <= new_wait;
+      if (finalize) begin
+        best_valid_q <= 1'b0;
+      end
+      else if (touch_step) begin
+        best_valid_q <= best_next_valid;
+        best_q       <= best_next;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation queue
+  // ---------------------------------------------------------------------------
+
+  for (genvar k = 0; k < QUEUE; k++) begin : g_queue
+    logic queue_clk;
+
+    dcc_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (scan_take && (queue_tail_q == 2'(k))),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_label_q[k] <= read2_addr_q;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_ptr_q    <= 9'd1;
+      scan_count_q  <= 10'd0;
+      queue_head_q  <= 2'd0;
+      queue_tail_q  <= 2'd0;
+      queue_count_q <= 3'd0;
+    end
+    else if (restart) begin
+      scan_count_q  <= 10'd0;
+      queue_head_q  <= 2'd0;
+      queue_tail_q  <= 2'd0;
+      queue_count_q <= 3'd0;
+    end
+    else if (row_start) begin
+      // Labels still queued are simply given back. The scan starts again at
+      // the cursor, because labels released in the last row are now free.
+      scan_ptr_q    <= frame_start ? 9'd1 : cursor_q;
+      scan_count_q  <= 10'd0;
+      queue_head_q  <= 2'd0;
+      queue_tail_q  <= 2'd0;
+      queue_count_q <= 3'd0;
+    end
+    else if (closing) begin
+      queue_head_q  <= 2'd0;
+      queue_tail_q  <= 2'd0;
+      queue_count_q <= 3'd0;
+    end
+    else begin
+      if (grant_scan) begin
+        scan_ptr_q   <= next_label(scan_ptr_q);
+        scan_count_q <= scan_count_q + 10'd1;
+      end
+      if (scan_take) begin
+        queue_tail_q <= queue_tail_q + 2'd1;
+      end
+      if (finalize_new) begin
+        queue_head_q <= queue_head_q + 2'd1;
+      end
+      queue_count_q <= queue_count_q + {2'b00, scan_take} - {2'b00, finalize_new};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pending-merge table
+  // ---------------------------------------------------------------------------
+
+  // Every loser stays here from its merge until the cycle after its MERGED
+  // write, with its target kept at the current best root. Lookup results are
+  // resolved through it. A read issued in the write cycle or later sees the
+  // write through memory or the write history.
+  logic cam_data_clk;
+  logic cam_retire;
+
+  assign cam_retire = cam_valid_q[cam_head_q] && cam_written_q[cam_head_q];
+
+  dcc_clock_gate u_cam_gate (
+    .clk         (clk),
+    .enable      (merge_fire),
+    .test_enable (scan_en),
+    .gclk        (cam_data_clk)
+  );
+
+  always_ff @(posedge cam_data_clk) begin
+    for (int k = 0; k < MERGES; k++) begin
+      if (cam_valid_q[k] && (cam_target_q[k] == merge_loser)) begin
+        cam_target_q[k] <= merge_winner;
+      end
+    end
+    cam_loser_q[cam_tail_q]  <= merge_loser;
+    cam_target_q[cam_tail_q] <= merge_winner;
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cam_valid_q     <= '0;
+      cam_written_q   <= '0;
+      cam_head_q      <= 2'd0;
+      cam_tail_q      <= 2'd0;
+      cam_write_ptr_q <= 2'd0;
+      cam_count_q     <= 3'd0;
+      cam_unwritten_q <= 3'd0;
+      cam_final_q     <= 3'd0;
+    end
+    else if (restart) begin
+      cam_valid_q     <= '0;
+      cam_written_q   <= '0;
+      cam_head_q      <= 2'd0;
+      cam_tail_q      <= 2'd0;
+      cam_write_ptr_q <= 2'd0;
+      cam_count_q     <= 3'd0;
+      cam_unwritten_q <= 3'd0;
+      cam_final_q     <= 3'd0;
+    end
+    else begin
+      if (cam_retire) begin
+        cam_valid_q[cam_head_q] <= 1'b0;
+        cam_head_q              <= cam_head_q + 2'd1;
+      end
+      if (commit_write_go) begin
+        cam_written_q[cam_write_ptr_q] <= 1'b1;
+        cam_write_ptr_q                <= cam_write_ptr_q + 2'd1;
+      end
+      if (merge_fire) begin
+        cam_valid_q[cam_tail_q]   <= 1'b1;
+        cam_written_q[cam_tail_q] <= 1'b0;
+        cam_tail_q                <= cam_tail_q + 2'd1;
+      end
+      cam_count_q     <= cam_count_q + {2'b00, merge_fire} - {2'b00, cam_retire};
+      cam_unwritten_q <= cam_unwritten_q + {2'b00, merge_fire} - {2'b00, commit_write_go};
+      if (finalize) begin
+        cam_final_q <= cam_unwritten_q + {2'b00, merge_fire} - {2'b00, commit_write_go};
+      end
+      else if (commit_write_go && commit_merge) begin
+        cam_final_q <= cam_final_q - 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit register
+  // ---------------------------------------------------------------------------
+
+  logic commit_data_clk;
+
+  dcc_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (finalize),
+    .test_enable (scan_en),
+    .gclk        (commit_data_clk)
+  );
+
+  always_ff @(posedge commit_data_clk) begin
+    commit_drop_q  <= finalize_drop;
+    commit_new_q   <= finalize_new;
+    commit_label_q <= finalize_drop ? 9'd0
+                    : (finalize_new ? queue_label_q[queue_head_q] : final_label);
+    commit_index_q <= cur_count_q;
+    commit_row_q   <= run_row;
+    commit_first_q <= run_first;
+    commit_last_q  <= run_last;
+    commit_sum_q   <= run_sum;
+    commit_peak_q  <= run_peak;
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_valid_q   <= 1'b0;
+      commit_bank_q    <= 1'b0;
+      commit_age_q     <= 3'd0;
+      commit_blocked_q <= 1'b0;
+    end
+    else if (restart) begin
+      commit_valid_q <= 1'b0;
+      commit_bank_q  <= 1'b0;
+    end
+    else if (finalize) begin
+      commit_valid_q   <= 1'b1;
+      commit_bank_q    <= 1'b1;
+      commit_age_q     <= 3'd0;
+      commit_blocked_q <= 1'b0;
+    end
+    else if (commit_valid_q) begin
+      commit_bank_q <= 1'b0;
+      if (commit_age_q != 3'd7) begin
+        commit_age_q <= commit_age_q + 3'd1;
+      end
+      if (commit_needs_port && !commit_go) begin
+        commit_blocked_q <= 1'b1;
+      end
+      if (commit_final_go) begin
+        commit_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Path compression buffer
+  // ---------------------------------------------------------------------------
+
+  // One write-back is held at a time. A further one found while it waits is
+  // left out, which costs later lookups a read but changes no result.
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compress_valid_q <= 1'b0;
+    end
+    else if (restart) begin
+      compress_valid_q <= 1'b0;
+    end
+    else if (compress_go) begin
+      compress_valid_q <= 1'b0;
+    end
+    else if (compress_request && !compress_valid_q) begin
+      compress_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (compress_request && !compress_valid_q) begin
+      compress_addr_q <= slot_label_q[read2_slot_q];
+      compress_data_q <= equiv_word(STATE_MERGED, slot_tag_q[read2_slot_q], lookup_root);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run banks
+  // ---------------------------------------------------------------------------
+
+  // Bank c mod 2 takes the runs of row c, the other bank gives the previous
+  // row two runs at a time. Macro index: bank * 2 + odd.
+  logic        bank_write;
+  logic [31:0] bank_word;
+
+  assign bank_write = commit_valid_q && commit_bank_q;
+  assign bank_word  = {1'b0, commit_label_q, commit_first_q, commit_last_q};
+
+  for (genvar m = 0; m < 4; m++) begin : g_runs_port
+    localparam logic MACRO_BANK = m[1];
+    localparam logic MACRO_ODD  = m[0];
+
+    assign runs_req[m]   = (MACRO_BANK == row_tag_q[0])
+                         ? (bank_write && (commit_index_q[0] == MACRO_ODD))
+                         : (fetch_issue && (!MACRO_ODD || fetch_two));
+    assign runs_we[m]    = (MACRO_BANK == row_tag_q[0]);
+    assign runs_addr[m]  = (MACRO_BANK == row_tag_q[0]) ? commit_index_q[9:1] : fetch_ptr_q[9:1];
+    assign runs_wdata[m] = bank_word;
+  end
+
+  dcc_sram_1p_512x32 u_runs0_even (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .req           (runs_req[0]),
+    .we            (runs_we[0]),
+    .addr          (runs_addr[0]),
+    .wdata         (runs_wdata[0]),
+    .rdata         (runs_rdata[0]),
+    .bist_mode     (bist_mode),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_port_b   (bist_port_b),
+    .bist_mismatch (bist_mismatch[0])
+  );
+
+  dcc_sram_1p_512x32 u_runs0_odd (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .req           (runs_req[1]),
+    .we            (runs_we[1]),
+    .addr          (runs_addr[1]),
+    .wdata         (runs_wdata[1]),
+    .rdata         (runs_rdata[1]),
+    .bist_mode     (bist_mode),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_port_b   (bist_port_b),
+    .bist_mismatch (bist_mismatch[1])
+  );
+
+  dcc_sram_1p_512x32 u_runs1_even (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .req           (runs_req[2]),
+    .we            (runs_we[2]),
+    .addr          (runs_addr[2]),
+    .wdata         (runs_wdata[2]),
+    .rdata         (runs_rdata[2]),
+    .bist_mode     (bist_mode),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_port_b   (bist_port_b),
+    .bist_mismatch (bist_mismatch[2])
+  );
+
+  dcc_sram_1p_512x32 u_runs1_odd (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .req           (runs_req[3]),
+    .we            (runs_we[3]),
+    .addr          (runs_addr[3]),
+    .wdata         (runs_wdata[3]),
+    .rdata         (runs_rdata[3]),
+    .bist_mode     (bist_mode),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_port_b   (bist_port_b),
+    .bist_mismatch (bist_mismatch[3])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Equivalence memory
+  // ---------------------------------------------------------------------------
+
+  dcc_sram_2p_512x16 u_equiv (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rd_req        (equiv_rd_req),
+    .rd_addr       (equiv_rd_addr),
+    .rd_data       (equiv_rd_data),
+    .wr_req        (equiv_wr_req),
+    .wr_addr       (equiv_wr_addr),
+    .wr_data       (equiv_wr_data),
+    .bist_mode     (bist_mode),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_port_b   (bist_port_b),
+    .bist_mismatch (bist_mismatch[4])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // A run is accepted only once the roots of all previous runs that it
+  // touches are known, so its label is final at acceptance. Its ADD or NEW
+  // then leaves within 6 cycles unless a sweep write or a full event queue
+  // held the commit.
+  label_final : assert property (@(posedge clk) disable iff (!rst_n)
+    !commit_final_go || (commit_age_q <= 3'd5) || commit_blocked_q);
+
+  run_word_written : assert property (@(posedge clk) disable iff (!rst_n)
+    !(commit_valid_q && commit_bank_q) || runs_req[{row_tag_q[0], commit_index_q[0]}]);
+
+  lookup_live : assert property (@(posedge clk) disable iff (!rst_n)
+    !(read2_lookup && !cam_hit) || (read_state == STATE_ROOT) || (read_state == STATE_MERGED));
+
+  close_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !sweep_push || (close_count_q != 3'(CLOSES)) || close_pop);
+
+  port_collision : assert property (@(posedge clk) disable iff (!rst_n)
+    !(equiv_rd_req && equiv_wr_req) || (equiv_rd_addr != equiv_wr_addr));
+
+endmodule
