@@ -115,7 +115,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      ((accept) || !rst_n),
     .test_enable (scan_en),
     .gclk        (stage2_clk)
   );
@@ -178,7 +178,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_stage3_gate (
     .clk         (clk),
-    .enable      (stage2_valid_q),
+    .enable      ((stage2_valid_q) || !rst_n),
     .test_enable (scan_en),
     .gclk        (stage3_clk)
   );
@@ -319,7 +319,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_read1_gate (
     .clk         (clk),
-    .enable      (read_issue),
+    .enable      ((read_issue) || !rst_n),
     .test_enable (scan_en),
     .gclk        (read1_clk)
   );
@@ -345,7 +345,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_history1_gate (
     .clk         (clk),
-    .enable      (write_request),
+    .enable      ((write_request) || !rst_n),
     .test_enable (scan_en),
     .gclk        (history1_clk)
   );
@@ -357,7 +357,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_history2_gate (
     .clk         (clk),
-    .enable      (history1_valid_q),
+    .enable      ((history1_valid_q) || !rst_n),
     .test_enable (scan_en),
     .gclk        (history2_clk)
   );
@@ -393,7 +393,7 @@ module dcc_feature_accumulator (
   // The winner's record waits in its own register while the loser's is read.
   dcc_clock_gate u_winner_gate (
     .clk         (clk),
-    .enable      (merge_first),
+    .enable      ((merge_first) || !rst_n),
     .test_enable (scan_en),
     .gclk        (winner_clk)
   );
@@ -462,7 +462,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      (queue_push && !queue_write_q),
+    .enable      ((queue_push && !queue_write_q) || !rst_n),
     .test_enable (scan_en),
     .gclk        (entry0_clk)
   );
@@ -474,7 +474,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_entry1_gate (
     .clk         (clk),
-    .enable      (queue_push && queue_write_q),
+    .enable      ((queue_push && queue_write_q) || !rst_n),
     .test_enable (scan_en),
     .gclk        (entry1_clk)
   );
@@ -539,7 +539,7 @@ module dcc_feature_accumulator (
 
   dcc_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      ((beat_load) || !rst_n),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );

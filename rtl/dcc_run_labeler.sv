@@ -243,7 +243,7 @@ module dcc_run_labeler (
 
   dcc_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_enable),
+    .enable      ((control_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -670,7 +670,7 @@ module dcc_run_labeler (
 
     dcc_clock_gate u_close_gate (
       .clk         (clk),
-      .enable      (sweep_push && (close_tail_q == 2'(k))),
+      .enable      ((sweep_push && (close_tail_q == 2'(k))) || !rst_n),
       .test_enable (scan_en),
       .gclk        (close_clk)
     );
@@ -682,7 +682,7 @@ module dcc_run_labeler (
 
   dcc_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (commit_port_go),
+    .enable      ((commit_port_go) || !rst_n),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
@@ -902,7 +902,7 @@ module dcc_run_labeler (
 
     dcc_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (slot_push[k]),
+      .enable      ((slot_push[k]) || !rst_n),
       .test_enable (scan_en),
       .gclk        (slot_clk)
     );
@@ -922,7 +922,7 @@ module dcc_run_labeler (
 
   dcc_clock_gate u_slot_state_gate (
     .clk         (clk),
-    .enable      (slot_state_enable),
+    .enable      ((slot_state_enable) || !rst_n),
     .test_enable (scan_en),
     .gclk        (slot_state_clk)
   );
@@ -1060,7 +1060,7 @@ module dcc_run_labeler (
 
     dcc_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (scan_take && (queue_tail_q == 2'(k))),
+      .enable      ((scan_take && (queue_tail_q == 2'(k))) || !rst_n),
       .test_enable (scan_en),
       .gclk        (queue_clk)
     );
@@ -1128,7 +1128,7 @@ module dcc_run_labeler (
 
   dcc_clock_gate u_cam_gate (
     .clk         (clk),
-    .enable      (merge_fire),
+    .enable      ((merge_fire) || !rst_n),
     .test_enable (scan_en),
     .gclk        (cam_data_clk)
   );
@@ -1197,7 +1197,7 @@ module dcc_run_labeler (
 
   dcc_clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (finalize),
+    .enable      ((finalize) || !rst_n),
     .test_enable (scan_en),
     .gclk        (commit_data_clk)
   );

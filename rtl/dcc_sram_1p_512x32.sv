@@ -142,7 +142,7 @@ module dcc_sram_1p_512x32 (
   always_ff @(posedge clk) begin
     if (macro_men) begin
       assert (macro_wen != macro_ren)
-        else $error("%m: MEN without exactly one access");
+        else $error("MEN without exactly one access");
     end
   end
 

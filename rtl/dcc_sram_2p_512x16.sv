@@ -214,15 +214,15 @@ module dcc_sram_2p_512x16 (
   always_ff @(posedge clk) begin
     if (a_men) begin
       assert (a_wen != a_ren)
-        else $error("%m: port A MEN without exactly one access");
+        else $error("port A MEN without exactly one access");
     end
     if (b_men) begin
       assert (b_wen != b_ren)
-        else $error("%m: port B MEN without exactly one access");
+        else $error("port B MEN without exactly one access");
     end
     if (a_read && b_write && b_access) begin
       assert (a_address != b_address)
-        else $error("%m: port A reads the address that port B writes");
+        else $error("port A reads the address that port B writes");
     end
   end
 
