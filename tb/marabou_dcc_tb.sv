@@ -1,0 +1,924 @@
+// ---------------------------------------------------------------------------
+// marabou_dcc_tb.sv    self-checking top-level testbench
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module marabou_dcc_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam int  LANES            = 2;
+  localparam int  READY_SPACING    = 4 / LANES;
+  localparam int  LINE_LIMIT       = 1024;
+  localparam int  INIT_CYCLES      = 512;
+  localparam int  PORT_STOP_EDGES  = 2;
+  localparam int  PIX_RESET_CYCLES = 16;
+  localparam int  APB_RESET_CYCLES = 8;
+  localparam int  APB_SEES_RESET   = 3;
+
+  localparam int  SCRIPT_DEPTH     = 1 << 18;
+  localparam int  BLOB_DEPTH       = 1 << 16;
+
+  localparam real APB_PERIOD_NS    = 20.0;
+  localparam real APB_PHASE_NS     = 6.37;
+  localparam real SKEW_NS          = 1.0;
+
+  // Wait states are bounded only once every handshake has closed and both
+  // domains have been out of reset long enough for the memory
+  // initialization and the configuration send to finish.
+  localparam int  APB_QUIET_CYCLES = 64;
+  localparam int  APB_SETTLE       = 2000;
+  localparam int  APB_STATUS_WAITS = 32;
+  localparam int  APB_MAX_WAITS    = 8192;
+  localparam int  BLOB_QUIET       = 64;
+  localparam int  END_QUIET        = 4000;
+
+  // A March C- run takes 2 x 10 x 512 cycles at least, so slope_ready is
+  // checked low over a slightly shorter window.
+  localparam int  MBIST_START      = 64;
+  localparam int  MBIST_CYCLES     = 10000;
+
+  localparam logic [3:0] OP_BEAT   = 4'd0;
+  localparam logic [3:0] OP_WRITE  = 4'd1;
+  localparam logic [3:0] OP_READ   = 4'd2;
+  localparam logic [3:0] OP_WAIT   = 4'd3;
+  localparam logic [3:0] OP_DRAIN  = 4'd4;
+  localparam logic [3:0] OP_PIXRST = 4'd5;
+  localparam logic [3:0] OP_APBRST = 4'd6;
+  localparam logic [3:0] OP_MARK   = 4'd7;
+  localparam logic [3:0] OP_END    = 4'd15;
+
+  localparam logic [11:0] STATUS_ADDRESS = 12'h020;
+  localparam logic [11:0] MBIST_ADDRESS  = 12'h030;
+  localparam logic [67:0] BLOB_SENTINEL  = '1;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic         pix_clk;
+  logic         pix_rst_n;
+  logic         slope_valid;
+  logic         slope_ready;
+  logic [127:0] slope_data;
+  logic         slope_sol;
+  logic         slope_sof;
+  logic         blob_valid;
+  logic         blob_ready;
+  logic [63:0]  blob_data;
+  logic         blob_last;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  marabou_dcc dut (
+    .pix_clk     (pix_clk),
+    .pix_rst_n   (pix_rst_n),
+    .slope_valid (slope_valid),
+    .slope_ready (slope_ready),
+    .slope_data  (slope_data),
+    .slope_sol   (slope_sol),
+    .slope_sof   (slope_sof),
+    .blob_valid  (blob_valid),
+    .blob_ready  (blob_ready),
+    .blob_data   (blob_data),
+    .blob_last   (blob_last),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string       test_name;
+  string       case_folder;
+  real         period_ns;
+  int unsigned seed;
+  bit          random_traffic;
+
+  logic [143:0] script [SCRIPT_DEPTH];
+  logic [67:0]  blobs  [BLOB_DEPTH];
+  int           script_length = 0;
+  int           blob_total;
+  int           mark_count;
+  int           mark_values [$];
+
+  longint      pix_cycle = 0;
+  longint      apb_cycle = 0;
+  longint      watchdog_limit;
+  int          op_index;
+  bit          finished;
+
+  int unsigned gap_state;
+  int unsigned ready_state;
+  int unsigned idle_state;
+  int          ready_hold;
+
+  // Pixel reset tracking, counted on pix_clk edges
+  bit          pix_reset_acted = 1'b0;
+  int          pix_low_edges   = 0;
+  longint      pix_high_edges  = 0;
+  bit          sof_since_reset;
+  int          pix_reset_left = 0;
+
+  // APB reset and handshake tracking, counted on apb_pclk edges
+  int          apb_reset_left        = 0;
+  longint      apb_high_edges        = 0;
+  longint      pix_release_apb_cycle = 0;
+  longint      last_handshake_cycle;
+
+  // Blob checker
+  int          blob_index;
+  int          segment_end;
+  int          segment_number;
+  int          blob_beats_seen;
+  bit          blob_pending;
+  logic [64:0] blob_pending_beat;
+  int          blob_quiet_cycles;
+  bit          beats_since_drain;
+  bit          frame_may_be_open;
+
+  // Slope stream and line time
+  longint      beats_accepted;
+  bit          ready_seen_high;
+  int          ready_low_cycles;
+  longint      mbist_from_cycle;
+  longint      mbist_to_cycle;
+  bit          line_started;
+  longint      last_sol_cycle;
+  longint      line_cycle_sum;
+  longint      line_count;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic string op_name(logic [3:0] op);
+    case (op)
+      OP_BEAT:   return "BEAT";
+      OP_WRITE:  return "WRITE";
+      OP_READ:   return "READ";
+      OP_WAIT:   return "WAIT";
+      OP_DRAIN:  return "DRAIN";
+      OP_PIXRST: return "PIXRST";
+      OP_APBRST: return "APBRST";
+      OP_MARK:   return "MARK";
+      OP_END:    return "END";
+      default:   return $sformatf("op %0d", op);
+    endcase
+  endfunction
+
+  function automatic bit configuration_address(logic [11:0] address);
+    return address == 12'h000 || address == 12'h004 || address == 12'h008 || address == 12'h00C || address == 12'h010;
+  endfunction
+
+  function automatic bit handshake_address(logic [11:0] address);
+    return address == 12'h020 || address == 12'h024 || address == 12'h028 || address == 12'h02C ||
+           address == 12'h030 || address == 12'h034;
+  endfunction
+
+  task automatic fail(string reason);
+    if (!finished) begin
+      finished = 1;
+      if (script_length > 0) begin
+        $display("at pix_clk cycle %0d, script command %0d (%s), blob beat %0d, %0d slope beats accepted",
+                 pix_cycle, op_index + 1, op_name(script[op_index][143:140]), blob_index, beats_accepted);
+      end
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    pix_clk  = 1'b0;
+    apb_pclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      period_ns = 8.51;
+    end
+    fork
+      forever begin
+        #(period_ns / 2.0) pix_clk = ~pix_clk;
+      end
+      begin
+        #(APB_PHASE_NS);
+        forever begin
+          #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge pix_clk) begin
+    pix_cycle <= pix_cycle + 1;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_cycle <= apb_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+
+  always @(posedge pix_clk) begin
+    if (watchdog_limit > 0 && pix_cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog after %0d pix_clk cycles", pix_cycle));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset tracking
+  // ---------------------------------------------------------------------------
+
+  // The pins change SKEW_NS after an edge, so a posedge sees the value that
+  // the reset synchronizer samples.
+  always @(posedge pix_clk) begin
+    if (!pix_rst_n) begin
+      pix_low_edges   <= pix_low_edges + 1;
+      pix_high_edges  <= 0;
+      if (pix_low_edges + 1 >= PORT_STOP_EDGES) begin
+        pix_reset_acted <= 1'b1;
+      end
+    end else begin
+      pix_low_edges  <= 0;
+      pix_high_edges <= pix_high_edges + 1;
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_high_edges <= 0;
+    end else begin
+      apb_high_edges <= apb_high_edges + 1;
+    end
+    if (!pix_rst_n) begin
+      pix_release_apb_cycle <= apb_cycle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slope port checks
+  // ---------------------------------------------------------------------------
+
+  // Outputs are sampled at the falling edge, where they hold the values that
+  // the next rising edge acts on.
+  always @(negedge pix_clk) begin
+    if (!finished && pix_reset_acted) begin
+      if (!pix_rst_n && pix_low_edges >= PORT_STOP_EDGES && slope_ready) begin
+        fail("slope_ready high during pixel reset");
+      end
+      if (pix_rst_n && pix_high_edges <= INIT_CYCLES && slope_ready) begin
+        fail($sformatf("slope_ready high %0d cycles after the pixel reset, before the equivalence memory is initialized",
+                       pix_high_edges));
+      end
+      if (slope_ready && pix_cycle >= mbist_from_cycle && pix_cycle < mbist_to_cycle) begin
+        fail("slope_ready high while the memory BIST runs");
+      end
+      if (slope_ready && ready_seen_high && ready_low_cycles < READY_SPACING - 1) begin
+        fail($sformatf("slope_ready high twice within %0d cycles", READY_SPACING));
+      end
+
+      if (slope_ready) begin
+        ready_seen_high  = 1'b1;
+        ready_low_cycles = 0;
+      end else begin
+        ready_low_cycles = ready_low_cycles + 1;
+      end
+
+      if (slope_valid && slope_ready) begin
+        beats_accepted = beats_accepted + 1;
+        if (slope_sof) begin
+          sof_since_reset = 1'b1;
+        end
+        if (slope_sol) begin
+          if (line_started && !slope_sof) begin
+            line_cycle_sum = line_cycle_sum + (pix_cycle - last_sol_cycle);
+            line_count     = line_count + 1;
+          end
+          line_started   = 1'b1;
+          last_sol_cycle = pix_cycle;
+        end
+      end
+    end
+    if (!pix_rst_n && pix_low_edges >= PORT_STOP_EDGES) begin
+      line_started    = 1'b0;
+      sof_since_reset = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Blob port checks
+  // ---------------------------------------------------------------------------
+
+  always @(negedge pix_clk) begin
+    if (!finished && pix_reset_acted) begin
+      if (!pix_rst_n && pix_low_edges >= PORT_STOP_EDGES && blob_valid) begin
+        fail("blob_valid high during pixel reset");
+      end
+      if (blob_valid && !sof_since_reset) begin
+        fail("blob_valid high with no frame started since the pixel reset");
+      end
+
+      if (blob_pending && pix_rst_n) begin
+        if (!blob_valid) begin
+          fail("blob_valid fell before the beat transferred");
+        end else if ({blob_last, blob_data} != blob_pending_beat) begin
+          fail($sformatf("blob beat changed while stalled: %017h then %017h", blob_pending_beat, {blob_last, blob_data}));
+        end
+      end
+      blob_pending      = blob_valid && !blob_ready && pix_rst_n;
+      blob_pending_beat = {blob_last, blob_data};
+
+      if (blob_valid) begin
+        blob_quiet_cycles = 0;
+      end else begin
+        blob_quiet_cycles = blob_quiet_cycles + 1;
+      end
+
+      if (blob_valid && blob_ready) begin
+        check_blob_beat({blob_last, blob_data});
+      end
+    end
+  end
+
+  task automatic check_blob_beat(logic [64:0] beat);
+    logic [67:0] expected;
+    blob_beats_seen = blob_beats_seen + 1;
+    if (blob_index >= segment_end) begin
+      fail($sformatf("unexpected blob beat %017h, all %0d expected beats of segment %0d have arrived",
+                     beat, segment_end, segment_number));
+    end else begin
+      expected = blobs[blob_index];
+      if (beat != expected[64:0]) begin
+        $display("blob beat %0d: expected last %0d data %016h, got last %0d data %016h",
+                 blob_index, expected[64], expected[63:0], beat[64], beat[63:0]);
+        fail($sformatf("blob beat %0d mismatch", blob_index));
+      end
+      blob_index = blob_index + 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stall generators
+  // ---------------------------------------------------------------------------
+
+  always @(posedge pix_clk) begin
+    #(SKEW_NS);
+    if (!random_traffic) begin
+      blob_ready = 1'b1;
+    end else if (ready_hold > 0) begin
+      ready_hold = ready_hold - 1;
+      blob_ready = 1'b0;
+    end else begin
+      int unsigned draw;
+      draw = next_random(ready_state);
+      if (draw[5:0] == 6'd0) begin
+        ready_hold = 16 + int'(draw[13:8]);
+      end
+      blob_ready = draw[17:16] != 2'b00;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slope driver
+  // ---------------------------------------------------------------------------
+
+  task automatic drive_idle_slope();
+    int unsigned draw;
+    slope_valid = 1'b0;
+    if (random_traffic) begin
+      for (int word = 0; word < 4; word++) begin
+        slope_data[32 * word +: 32] = next_random(idle_state);
+      end
+      draw      = next_random(idle_state);
+      slope_sol = draw[0];
+      slope_sof = draw[1];
+    end
+  endtask
+
+  // Called at a pix_clk edge plus SKEW_NS. Returns at the edge plus SKEW_NS
+  // after the one at which the beat transferred.
+  task automatic send_beat(logic [143:0] command);
+    int unsigned draw;
+    if (random_traffic) begin
+      draw = next_random(gap_state);
+      if (draw[1:0] == 2'b00) begin
+        repeat (1 + int'(draw[6:4])) begin
+          drive_idle_slope();
+          @(posedge pix_clk);
+          #(SKEW_NS);
+        end
+      end
+    end
+
+    slope_valid = 1'b1;
+    slope_data  = command[127:0];
+    slope_sol   = command[128];
+    slope_sof   = command[129];
+    do begin
+      @(negedge pix_clk);
+    end while (!slope_ready);
+    @(posedge pix_clk);
+    #(SKEW_NS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  task automatic drive_idle_apb();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (random_traffic) begin
+      apb_pwrite = next_random(idle_state) % 2 == 1;
+      apb_paddr  = 12'(next_random(idle_state));
+      apb_pwdata = next_random(idle_state);
+    end
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error);
+    int  waits;
+    bit  settled;
+    @(posedge apb_pclk);
+    #(SKEW_NS);
+    settled = apb_cycle - last_handshake_cycle >= APB_QUIET_CYCLES && apb_high_edges >= APB_SETTLE &&
+              apb_cycle - pix_release_apb_cycle >= APB_SETTLE;
+
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write_data;
+    @(posedge apb_pclk);
+    #(SKEW_NS);
+    apb_penable = 1'b1;
+
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits = waits + 1;
+      if (waits >= APB_MAX_WAITS) begin
+        fail($sformatf("apb_pready stayed low for %0d cycles, address %03h", waits, address));
+      end
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+
+    // A configuration access needs no handshake unless one is still open.
+    if (settled && configuration_address(address) && waits != 0) begin
+      fail($sformatf("configuration %s of %03h took %0d wait states with no handshake open",
+                     write ? "write" : "read", address, waits));
+    end
+    if (settled && handshake_address(address) && waits > APB_STATUS_WAITS) begin
+      fail($sformatf("access to %03h took %0d wait states with the pixel domain idle", address, waits));
+    end
+    if (handshake_address(address) || (write && configuration_address(address))) begin
+      last_handshake_cycle = apb_cycle;
+    end
+
+    @(posedge apb_pclk);
+    #(SKEW_NS);
+    drive_idle_apb();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Script operations
+  // ---------------------------------------------------------------------------
+
+  task automatic run_write(logic [143:0] command);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b1, command[43:32], command[31:0], read_data, error);
+    if (error !== command[44]) begin
+      fail($sformatf("write of %08h to %03h: pslverr %0d, expected %0d", command[31:0], command[43:32], error, command[44]));
+    end
+
+    // With no frame open the MBIST starts once the command has crossed, and
+    // slope_ready stays low for the whole run.
+    if (command[43:32] == MBIST_ADDRESS && command[0] && !error && !frame_may_be_open) begin
+      mbist_from_cycle = pix_cycle + MBIST_START;
+      mbist_to_cycle   = pix_cycle + MBIST_CYCLES;
+    end
+  endtask
+
+  task automatic run_read(logic [143:0] command);
+    logic [31:0] read_data;
+    logic        error;
+    logic [31:0] mask;
+    mask = command[95:64];
+    apb_transfer(1'b0, command[43:32], 32'd0, read_data, error);
+    if (error !== command[44]) begin
+      fail($sformatf("read of %03h: pslverr %0d, expected %0d", command[43:32], error, command[44]));
+    end
+    if ((read_data & mask) !== (command[31:0] & mask)) begin
+      fail($sformatf("read of %03h: %08h, expected %08h under mask %08h", command[43:32], read_data, command[31:0], mask));
+    end
+  endtask
+
+  // The count is the number of blobs.hex lines that must have arrived once
+  // the frame has been flushed.
+  task automatic run_drain(int count);
+    logic [31:0] status;
+    logic        error;
+    forever begin
+      apb_transfer(1'b0, STATUS_ADDRESS, 32'd0, status, error);
+      if (error) begin
+        fail("STATUS read with pslverr while draining");
+      end
+      if (finished || !status[0]) begin
+        break;
+      end
+      repeat (16) @(posedge apb_pclk);
+    end
+
+    blob_quiet_cycles = 0;
+    while (!finished && blob_index < count && blob_quiet_cycles < END_QUIET) begin
+      @(negedge pix_clk);
+    end
+    if (blob_index < count) begin
+      fail($sformatf("drained with %0d of %0d expected blob beats, next expected %017h",
+                     blob_index, count, blobs[blob_index]));
+    end else if (blob_index > count) begin
+      fail($sformatf("drained with %0d blob beats, %0d expected at this point", blob_index, count));
+    end
+    beats_since_drain = 1'b0;
+    frame_may_be_open = 1'b0;
+  endtask
+
+  // A STATUS read is placed inside every pixel reset of at least the
+  // minimum length, once the APB side has had three apb_pclk cycles to see
+  // the reset, and must end with pslverr. The pin is released by its own
+  // process, so that the read cannot stretch the reset.
+  task automatic run_pixel_reset(int cycles);
+    logic [31:0] status;
+    logic        error;
+    @(posedge pix_clk);
+    #(SKEW_NS);
+    pix_rst_n         = 1'b0;
+    pix_reset_left    = cycles > 0 ? cycles : 1;
+    frame_may_be_open = 1'b0;
+    if (cycles >= PIX_RESET_CYCLES && apb_presetn) begin
+      repeat (APB_SEES_RESET) @(posedge apb_pclk);
+      apb_transfer(1'b0, STATUS_ADDRESS, 32'd0, status, error);
+      if (!error) begin
+        fail("STATUS read during a pixel reset ended without pslverr");
+      end
+    end
+    wait (pix_rst_n);
+  endtask
+
+  always @(posedge pix_clk) begin
+    if (pix_reset_left > 0) begin
+      pix_reset_left = pix_reset_left - 1;
+      if (pix_reset_left == 0) begin
+        #(SKEW_NS);
+        pix_rst_n = 1'b1;
+      end
+    end
+  end
+
+  task automatic run_apb_reset(int cycles);
+    @(posedge apb_pclk);
+    #(SKEW_NS);
+    apb_presetn    = 1'b0;
+    apb_reset_left = cycles > 0 ? cycles : 1;
+    wait (apb_presetn);
+  endtask
+
+  always @(posedge apb_pclk) begin
+    if (apb_reset_left > 0) begin
+      apb_reset_left = apb_reset_left - 1;
+      if (apb_reset_left == 0) begin
+        #(SKEW_NS);
+        apb_presetn = 1'b1;
+      end
+    end
+  end
+
+  // Both pins fall together on a pix_clk edge. apb_presetn is held for one
+  // more apb_pclk edge, so its low time is not shorter than its minimum.
+  task automatic run_both_resets(int apb_cycles, int pix_cycles);
+    @(posedge pix_clk);
+    #(SKEW_NS);
+    pix_rst_n         = 1'b0;
+    apb_presetn       = 1'b0;
+    pix_reset_left    = pix_cycles > 0 ? pix_cycles : 1;
+    apb_reset_left    = apb_cycles + 1;
+    frame_may_be_open = 1'b0;
+    wait (pix_rst_n && apb_presetn);
+  endtask
+
+  task automatic run_mark(int value);
+    if (!beats_since_drain && blob_index != segment_end) begin
+      fail($sformatf("segment %0d ended with %0d of %0d expected blob beats", segment_number, blob_index, segment_end));
+    end
+    blob_index     = value;
+    segment_number = segment_number + 1;
+    segment_end    = segment_number < mark_count ? mark_values[segment_number] : blob_total;
+    blob_pending   = 1'b0;
+  endtask
+
+  task automatic run_end();
+    int quiet;
+    quiet = 0;
+    while (blob_index < segment_end && quiet < END_QUIET) begin
+      @(negedge pix_clk);
+      quiet = blob_valid ? 0 : quiet + 1;
+    end
+    if (blob_index != segment_end) begin
+      fail($sformatf("run ended with %0d of %0d expected blob beats, next expected %017h",
+                     blob_index, segment_end, blobs[blob_index]));
+    end
+    repeat (BLOB_QUIET) @(negedge pix_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case loading
+  // ---------------------------------------------------------------------------
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string       script_path;
+    string       blob_path;
+    longint      budget;
+    logic [3:0]  op;
+
+    script_path = {case_folder, "/", test_name, "/script.hex"};
+    blob_path   = {case_folder, "/", test_name, "/blobs.hex"};
+    if (!file_exists(script_path)) begin
+      fail({"no test case file ", script_path});
+      return;
+    end
+    if (!file_exists(blob_path)) begin
+      fail({"no test case file ", blob_path});
+      return;
+    end
+
+    for (int line = 0; line < SCRIPT_DEPTH; line++) begin
+      script[line] = '1;
+    end
+    for (int line = 0; line < BLOB_DEPTH; line++) begin
+      blobs[line] = BLOB_SENTINEL;
+    end
+    $readmemh(script_path, script);
+    $readmemh(blob_path, blobs);
+
+    blob_total = 0;
+    while (blob_total < BLOB_DEPTH && blobs[blob_total] != BLOB_SENTINEL) begin
+      if (blobs[blob_total][67:65] != 3'b000) begin
+        fail($sformatf("blobs.hex line %0d is not a blob beat", blob_total + 1));
+        return;
+      end
+      blob_total = blob_total + 1;
+    end
+    if (blob_total == BLOB_DEPTH) begin
+      fail("blobs.hex has no end line");
+      return;
+    end
+
+    // The watchdog allows each operation several times its nominal length.
+    script_length = -1;
+    budget        = 20000;
+    for (int line = 0; line < SCRIPT_DEPTH; line++) begin
+      op = script[line][143:140];
+      case (op)
+        OP_BEAT:   budget += random_traffic ? 24 : 8;
+        OP_WRITE:  budget += 400;
+        OP_READ:   budget += 400;
+        OP_WAIT:   budget += 2 * longint'(script[line][31:0]);
+        OP_PIXRST: budget += 2 * longint'(script[line][31:0]) + 2000;
+        OP_APBRST: budget += 6 * longint'(script[line][31:0]) + 2000;
+        OP_MARK:   mark_values.push_back(int'(script[line][31:0]));
+        OP_DRAIN: begin
+          budget += 8000;
+          if (script[line][31:0] > blob_total) begin
+            fail($sformatf("DRAIN in script.hex command %0d expects more than the %0d lines of blobs.hex", line + 1, blob_total));
+          end
+        end
+        OP_END:    budget += END_QUIET + 2000;
+        default:   fail($sformatf("script.hex command %0d has the unknown operation %0d", line + 1, op));
+      endcase
+      if (finished) begin
+        return;
+      end
+      if (op == OP_END) begin
+        script_length = line + 1;
+        break;
+      end
+    end
+    if (script_length < 0) begin
+      fail("script.hex has no END line");
+      return;
+    end
+
+    mark_count     = mark_values.size();
+    segment_number = 0;
+    segment_end    = mark_count > 0 ? mark_values[0] : blob_total;
+    foreach (mark_values[mark]) begin
+      if (mark_values[mark] > blob_total) begin
+        fail($sformatf("MARK %0d lies beyond the %0d lines of blobs.hex", mark_values[mark], blob_total));
+        return;
+      end
+    end
+    watchdog_limit = budget;
+    $display("case %s: %0d script lines, %0d blob beats, %0d marks, watchdog at %0d pix_clk cycles",
+             test_name, script_length, blob_total, mark_count, watchdog_limit);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    logic [143:0] command;
+    logic [3:0]   op;
+    logic [3:0]   previous_op;
+
+    finished          = 1'b0;
+    op_index          = 0;
+    watchdog_limit    = 0;
+    sof_since_reset   = 1'b0;
+    last_handshake_cycle = 0;
+    blob_index        = 0;
+    blob_beats_seen   = 0;
+    blob_pending      = 1'b0;
+    blob_pending_beat = '0;
+    blob_quiet_cycles = 0;
+    beats_since_drain = 1'b0;
+    frame_may_be_open = 1'b0;
+    beats_accepted    = 0;
+    ready_seen_high   = 1'b0;
+    ready_low_cycles  = 0;
+    mbist_from_cycle  = 0;
+    mbist_to_cycle    = 0;
+    line_started      = 1'b0;
+    last_sol_cycle    = 0;
+    line_cycle_sum    = 0;
+    line_count        = 0;
+    ready_hold        = 0;
+
+    pix_rst_n   = 1'b0;
+    apb_presetn = 1'b0;
+    slope_valid = 1'b0;
+    slope_data  = '0;
+    slope_sol   = 1'b0;
+    slope_sof   = 1'b0;
+    blob_ready  = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+
+    // Options
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    random_traffic = test_name == "stalls";
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_traffic = 1'b1;
+    end else begin
+      seed = 1;
+    end
+    gap_state   = (32'h9E3779B9 ^ seed) | 1;
+    ready_state = (32'h7F4A7C15 ^ (seed * 3)) | 1;
+    idle_state  = (32'h2545F491 ^ (seed * 7)) | 1;
+    if (test_name == "") begin
+      fail("no +test=NAME given");
+    end
+    load_case();
+
+    // Both resets at their minimum length
+    @(posedge pix_clk);
+    #(SKEW_NS);
+    pix_reset_left = PIX_RESET_CYCLES;
+    @(posedge apb_pclk);
+    #(SKEW_NS);
+    apb_reset_left = APB_RESET_CYCLES;
+    wait (pix_rst_n && apb_presetn);
+
+    previous_op = OP_END;
+    for (op_index = 0; op_index < script_length && !finished; op_index++) begin
+      command = script[op_index];
+      op      = command[143:140];
+      if (op != OP_BEAT && previous_op == OP_BEAT) begin
+        drive_idle_slope();
+      end
+      case (op)
+        OP_BEAT: begin
+          if (previous_op != OP_BEAT) begin
+            @(posedge pix_clk);
+            #(SKEW_NS);
+          end
+          send_beat(command);
+          beats_since_drain = 1'b1;
+          frame_may_be_open = 1'b1;
+        end
+        OP_WRITE:  run_write(command);
+        OP_READ:   run_read(command);
+        OP_WAIT: begin
+          repeat (command[31:0]) @(posedge pix_clk);
+          #(SKEW_NS);
+        end
+        OP_DRAIN:  run_drain(int'(command[31:0]));
+        OP_PIXRST: run_pixel_reset(int'(command[31:0]));
+        OP_APBRST: begin
+          if (script[op_index + 1][143:140] == OP_PIXRST) begin
+            op_index = op_index + 1;
+            run_both_resets(int'(command[31:0]), int'(script[op_index][31:0]));
+          end else begin
+            run_apb_reset(int'(command[31:0]));
+          end
+        end
+        OP_MARK:   run_mark(int'(command[31:0]));
+        OP_END:    run_end();
+        default:   fail($sformatf("unknown operation %0d", op));
+      endcase
+      previous_op = op;
+    end
+
+    // Line time
+    if (!finished && (test_name == "workload" || test_name == "half") && !random_traffic) begin
+      real line_cycles;
+      if (line_count == 0) begin
+        fail("no line completed, so the line time is unknown");
+      end else begin
+        line_cycles = real'(line_cycle_sum) / real'(line_count);
+        if (test_name == "workload") begin
+          $display("FIGURE line_cycles %0.2f", line_cycles);
+        end else begin
+          $display("line_cycles %0.2f", line_cycles);
+        end
+        if (line_cycles > real'(LINE_LIMIT)) begin
+          fail($sformatf("a line took %0.2f cycles on average, over %0d", line_cycles, LINE_LIMIT));
+        end
+      end
+    end
+
+    if (!finished) begin
+      $display("FIGURE cycles %0d", pix_cycle);
+      $display("%0d slope beats accepted, %0d blob beats checked", beats_accepted, blob_beats_seen);
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
