@@ -227,6 +227,7 @@ module dcc_feature_accumulator (
 
   dcc_sram_2p_512x32 u_feature0 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .rd_req        (read_request),
     .rd_addr       (read_label),
@@ -245,6 +246,7 @@ module dcc_feature_accumulator (
 
   dcc_sram_2p_512x32 u_feature1 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .rd_req        (read_request),
     .rd_addr       (read_label),
@@ -263,6 +265,7 @@ module dcc_feature_accumulator (
 
   dcc_sram_2p_512x32 u_feature2 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .rd_req        (read_request),
     .rd_addr       (read_label),
@@ -281,6 +284,7 @@ module dcc_feature_accumulator (
 
   dcc_sram_2p_512x32 u_feature3 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .rd_req        (read_request),
     .rd_addr       (read_label),
@@ -560,8 +564,18 @@ module dcc_feature_accumulator (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(merge_first && stage2_valid_q))
         else $error("%m: event behind a MERGE reached stage 2 early");
       assert (!(queue_push && (queue_count_q == 2'd2) && !record_pop))

@@ -8,6 +8,7 @@ module dcc_line_buffer #(
   localparam int CYCLE_BITS = (CYCLES > 2) ? 2 : 1
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    scan_en,
 
   input  logic [127:0]            slope_data,
@@ -71,6 +72,7 @@ module dcc_line_buffer #(
 
   dcc_sram_1p_512x64 u_row0_lo (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (buffer_req[0]),
     .we            (buffer_we[0]),
@@ -88,6 +90,7 @@ module dcc_line_buffer #(
 
   dcc_sram_1p_512x64 u_row0_hi (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (buffer_req[0]),
     .we            (buffer_we[0]),
@@ -105,6 +108,7 @@ module dcc_line_buffer #(
 
   dcc_sram_1p_512x64 u_row1_lo (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (buffer_req[1]),
     .we            (buffer_we[1]),
@@ -122,6 +126,7 @@ module dcc_line_buffer #(
 
   dcc_sram_1p_512x64 u_row1_hi (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (buffer_req[1]),
     .we            (buffer_we[1]),
@@ -206,9 +211,21 @@ module dcc_line_buffer #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable))
-      else $error("%m: row buffer read and write in one cycle");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(read_enable && write_enable))
+        else $error("%m: row buffer read and write in one cycle");
+    end
   end
 
 endmodule

@@ -245,15 +245,19 @@ module dcc_run_encoder #(
   // Output queue and advance
   // ---------------------------------------------------------------------------
 
-  // Two entries let the pipeline advance on a registered decision and still
-  // run at one token a cycle while run_ready stays high.
-  logic [77:0] entry_d;
-  logic        write_pointer_q;
-  logic        read_pointer_q;
-  logic [1:0]  count_q;
-  logic [1:0]  count_d;
-  logic        push;
-  logic        pop;
+  // The pipeline advances on a registered decision, so one place is kept for
+  // the token that may still arrive after the queue fills. The other places
+  // take up the labeler's short stalls on bunched runs and at row starts,
+  // which would otherwise hold the line. The head is entry 0, so run_* come
+  // straight from a register.
+  localparam int DEPTH      = 4;
+  localparam int COUNT_BITS = 3;
+
+  logic [77:0]           entry_d;
+  logic [COUNT_BITS-1:0] count_q;
+  logic [COUNT_BITS-1:0] count_d;
+  logic                  push;
+  logic                  pop;
 
   always_comb begin
     entry_d = '0;
@@ -268,61 +272,70 @@ module dcc_run_encoder #(
 
   assign push    = push_run || push_end_row || push_end_frame;
   assign pop     = run_valid && run_ready;
-  assign count_d = count_q + 2'(push) - 2'(pop);
+  assign count_d = count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
-  logic [77:0] entry0_q;
-  logic [77:0] entry1_q;
-  logic        entry0_clk;
-  logic        entry1_clk;
+  logic [DEPTH-1:0][77:0] entry_q;
 
-  dcc_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      ((push && !write_pointer_q) || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (entry0_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        shift;
+    logic        load;
+    logic        entry_clk;
+    logic [77:0] entry_next;
 
-  dcc_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      ((push && write_pointer_q) || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (entry1_clk)
-  );
+    // entry k moves up on a pop, and takes the new token at the tail
+    assign shift = pop && (COUNT_BITS'(k + 1) < count_q);
+    assign load  = push && (count_q - COUNT_BITS'(pop) == COUNT_BITS'(k));
 
-  always_ff @(posedge entry0_clk) begin
-    entry0_q <= entry_d;
-  end
+    if (k == DEPTH - 1) begin : g_last
+      assign entry_next = entry_d;
+    end else begin : g_inner
+      assign entry_next = shift ? entry_q[k+1] : entry_d;
+    end
 
-  always_ff @(posedge entry1_clk) begin
-    entry1_q <= entry_d;
+    dcc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((shift || load) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[k] <= entry_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer_q <= 1'b0;
-      read_pointer_q  <= 1'b0;
-      count_q         <= '0;
-      advance         <= 1'b1;
+      count_q <= '0;
+      advance <= 1'b1;
     end else begin
-      write_pointer_q <= write_pointer_q ^ push;
-      read_pointer_q  <= read_pointer_q ^ pop;
-      count_q         <= count_d;
-      advance         <= advance_next;
+      count_q <= count_d;
+      advance <= advance_next;
     end
   end
 
-  assign advance_next = (count_d <= 2'd1);
-  assign run_valid    = (count_q != 2'd0);
+  assign advance_next = (count_d < COUNT_BITS'(DEPTH));
+  assign run_valid    = (count_q != '0);
 
-  assign {run_type, run_row, run_first, run_last, run_sum, run_peak} = read_pointer_q ? entry1_q : entry0_q;
+  assign {run_type, run_row, run_first, run_last, run_sum, run_peak} = entry_q[0];
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && (count_q == 2'd2) && !pop))
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(push && (count_q == COUNT_BITS'(DEPTH)) && !pop))
         else $error("%m: run queue overflow");
       assert (!(advance && out_valid && row_start_q && end_row_pending_q && close))
         else $error("%m: run of a new row ahead of the end of the last one");

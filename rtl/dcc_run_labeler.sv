@@ -524,9 +524,12 @@ module dcc_run_labeler (
   // Port A arbitration
   // ---------------------------------------------------------------------------
 
-  // Lookups first, then a scan that a run is waiting for, then the sweep,
-  // then scan prefetch. The sweep also yields while a run commits, so that a
-  // pass of sweep writes cannot hold port B from the commit.
+  // A scan that a run is waiting for goes first, then lookups, the sweep and
+  // scan prefetch. The waiting run has passed every previous run that it
+  // touches, so the lookups only serve later runs. The sweep also yields
+  // while a run commits, so that a pass of sweep writes cannot hold port B
+  // from the commit.
+  logic       scan_urgent;
   logic       sweep_want;
   logic       grant_lookup;
   logic       grant_scan;
@@ -535,10 +538,11 @@ module dcc_run_labeler (
   logic [1:0] read_kind;
   logic [8:0] read_addr;
 
+  assign scan_urgent  = scan_want && new_wait_q;
   assign sweep_want   = sweep_active_q && sweep_room && !commit_valid_q;
-  assign grant_lookup = lookup_want;
-  assign grant_scan   = !lookup_want && scan_want && (new_wait_q || !sweep_want);
-  assign grant_sweep  = !lookup_want && sweep_want && !(scan_want && new_wait_q);
+  assign grant_lookup = lookup_want && !scan_urgent;
+  assign grant_scan   = scan_urgent || (!lookup_want && scan_want && !sweep_want);
+  assign grant_sweep  = !lookup_want && sweep_want && !scan_urgent;
   assign read_issue   = grant_lookup || grant_scan || grant_sweep;
 
   always_comb begin
@@ -1300,6 +1304,7 @@ module dcc_run_labeler (
 
   dcc_sram_1p_512x32 u_runs0_even (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (runs_req[0]),
     .we            (runs_we[0]),
@@ -1317,6 +1322,7 @@ module dcc_run_labeler (
 
   dcc_sram_1p_512x32 u_runs0_odd (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (runs_req[1]),
     .we            (runs_we[1]),
@@ -1334,6 +1340,7 @@ module dcc_run_labeler (
 
   dcc_sram_1p_512x32 u_runs1_even (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (runs_req[2]),
     .we            (runs_we[2]),
@@ -1351,6 +1358,7 @@ module dcc_run_labeler (
 
   dcc_sram_1p_512x32 u_runs1_odd (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .req           (runs_req[3]),
     .we            (runs_we[3]),
@@ -1372,6 +1380,7 @@ module dcc_run_labeler (
 
   dcc_sram_2p_512x16 u_equiv (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .rd_req        (equiv_rd_req),
     .rd_addr       (equiv_rd_addr),
@@ -1392,23 +1401,33 @@ module dcc_run_labeler (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A run is accepted only once the roots of all previous runs that it
   // touches are known, so its label is final at acceptance. Its ADD or NEW
   // then leaves within 6 cycles unless a sweep write or a full event queue
   // held the commit.
-  label_final : assert property (@(posedge clk) disable iff (!rst_n)
+  label_final : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !commit_final_go || (commit_age_q <= 3'd5) || commit_blocked_q);
 
-  run_word_written : assert property (@(posedge clk) disable iff (!rst_n)
+  run_word_written : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(commit_valid_q && commit_bank_q) || runs_req[{row_tag_q[0], commit_index_q[0]}]);
 
-  lookup_live : assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_live : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read2_lookup && !cam_hit) || (read_state == STATE_ROOT) || (read_state == STATE_MERGED));
 
-  close_room : assert property (@(posedge clk) disable iff (!rst_n)
+  close_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !sweep_push || (close_count_q != 3'(CLOSES)) || close_pop);
 
-  port_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  port_collision : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(equiv_rd_req && equiv_wr_req) || (equiv_rd_addr != equiv_wr_addr));
 
 endmodule

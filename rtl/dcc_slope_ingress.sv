@@ -438,8 +438,18 @@ module dcc_slope_ingress #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(compute_previous && first_active_q && (first_cycle_q != LAST_CYCLE)))
         else $error("%m: compute slots overlap");
       assert (!(group_valid && first_active_q && tail_running_q))

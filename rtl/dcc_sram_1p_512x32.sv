@@ -4,6 +4,7 @@
 
 module dcc_sram_1p_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        req,
@@ -139,8 +140,18 @@ module dcc_sram_1p_512x32 (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (macro_men) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && macro_men) begin
       assert (macro_wen != macro_ren)
         else $error("MEN without exactly one access");
     end

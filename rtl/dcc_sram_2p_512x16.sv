@@ -4,6 +4,7 @@
 
 module dcc_sram_2p_512x16 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        rd_req,
@@ -211,16 +212,26 @@ module dcc_sram_2p_512x16 (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start once an edge has seen the reset. A bit starts at zero in
+  // simulation, where the design state may start random or all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (a_men) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && a_men) begin
       assert (a_wen != a_ren)
         else $error("port A MEN without exactly one access");
     end
-    if (b_men) begin
+    if (rst_n && reset_seen && b_men) begin
       assert (b_wen != b_ren)
         else $error("port B MEN without exactly one access");
     end
-    if (a_read && b_write && b_access) begin
+    if (rst_n && reset_seen && a_read && b_write && b_access) begin
       assert (a_address != b_address)
         else $error("port A reads the address that port B writes");
     end

@@ -199,6 +199,7 @@ module marabou_dcc #(
     .LANES (LANES)
   ) u_line_buffer (
     .clk           (pix_clk),
+    .rst_n         (pix_logic_rst_n),
     .scan_en       (scan_en),
     .slope_data    (slope_data),
     .beat_load     (beat_load),
