@@ -589,9 +589,11 @@ module marabou_dcc_tb;
 
   // A STATUS read is placed inside every pixel reset of at least the
   // minimum length, once the APB side has had three apb_pclk cycles to see
-  // the reset, and must end with pslverr. The pin is released by its own
-  // process, so that the read cannot stretch the reset.
-  task automatic run_pixel_reset(int cycles);
+  // the reset, and must end with pslverr. With start_mbist set it is an
+  // MBIST start instead, which must also have no effect after the reset.
+  // The pin is released by its own process, so that the access cannot
+  // stretch the reset.
+  task automatic run_pixel_reset(int cycles, bit start_mbist);
     logic [31:0] status;
     logic        error;
     @(posedge pix_clk);
@@ -601,9 +603,13 @@ module marabou_dcc_tb;
     frame_may_be_open = 1'b0;
     if (cycles >= PIX_RESET_CYCLES && apb_presetn) begin
       repeat (APB_SEES_RESET) @(posedge apb_pclk);
-      apb_transfer(1'b0, STATUS_ADDRESS, 32'd0, status, error);
+      if (start_mbist) begin
+        apb_transfer(1'b1, MBIST_ADDRESS, 32'd1, status, error);
+      end else begin
+        apb_transfer(1'b0, STATUS_ADDRESS, 32'd0, status, error);
+      end
       if (!error) begin
-        fail("STATUS read during a pixel reset ended without pslverr");
+        fail($sformatf("%s during a pixel reset ended without pslverr", start_mbist ? "MBIST start" : "STATUS read"));
       end
     end
     wait (pix_rst_n);
@@ -878,7 +884,7 @@ module marabou_dcc_tb;
           #(SKEW_NS);
         end
         OP_DRAIN:  run_drain(int'(command[31:0]));
-        OP_PIXRST: run_pixel_reset(int'(command[31:0]));
+        OP_PIXRST: run_pixel_reset(int'(command[31:0]), command[32]);
         OP_APBRST: begin
           if (script[op_index + 1][143:140] == OP_PIXRST) begin
             op_index = op_index + 1;
