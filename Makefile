@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# Makefile    builds, checks and hands off marabou_dcc
+# ---------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+WORK_HOME    ?= $(CURDIR)/build/flow
+DESIGN_JSON  ?= $(CURDIR)/design.json
+NUM_CORES    := 4
+
+PLATFORM := ihp-sg13g2
+DESIGN   := marabou_dcc
+RESULTS  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+LOGS     := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+STAMPS   := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+FLOORPLAN_DIR := $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+VIEWS    := $(CURDIR)/build/views
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+        WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null))
+TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
+STAMP     := python3 scripts/stamp.py
+
+.PHONY: synth floorplan place cts route final views ci ci-flow flow-check check-floorplan early signoff taps paths check-floorplan-faults clean-flow FORCE
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+
+# Each stamp holds a hash of its stage's inputs and of the stage before, and
+# changes only with their content, so a stage is redone for a change of
+# content and never for a date.
+$(STAMPS)/synth.sha256: FORCE
+	@$(STAMP) $@ --files $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.mk $(wildcard constraints/*.sdc) \
+	    --values "$(TOOLS)" "$(FLOW_VARIANT)"
+
+$(STAMPS)/floorplan.sha256: $(STAMPS)/synth.sha256 FORCE
+	@$(STAMP) $@ --files $< flow/floorplan.mk scripts/floorplan.py flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+	    flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
+
+$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 FORCE
+	@$(STAMP) $@ --files $< flow/place.mk flow/scan_stitch.tcl flow/detail_place.tcl
+
+$(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
+	@$(STAMP) $@ --files $< flow/cts.mk flow/cts.tcl
+
+$(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
+	@$(STAMP) $@ --files $< flow/route.mk
+
+$(STAMPS)/final.sha256: $(STAMPS)/route.sha256 FORCE
+	@$(STAMP) $@ --files $<
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256 | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256 | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One session a corner: with several loaded, a view takes the slow corner's
+# clock-to-output at the fast one too.
+
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=typ
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.sdc  $(VIEWS)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_typ.lib $(RESULTS)/$(DESIGN)_fast.lib $(VIEWS)/
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Constraints, macros and supplies of the placed design, in a session of its own.
+flow-check: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=flow_check
+	@! grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(LOGS)/flow_check.log
+	@grep -q '^FLOW CHECK PASS' $(LOGS)/flow_check.log
+
+check-floorplan: place
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+	    --report $(REPORTS)/synth_stat.txt --flow flow
+
+ci-flow: flow-check check-floorplan
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
+
+ci: ci-flow early
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+
+taps: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb openroad -exit -no_splash scripts/power_taps.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) \
+	       $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) \
+	       $(STAMPS) $(FLOORPLAN_DIR)
+
+# Worst setup paths at the slow corner in func mode, by unit
+paths: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	    PATHS_ODB=$(RESULTS)/3_place.odb \
+	    PATHS_SDC="$(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc"
+
+# The check must reject a placed design with a turned macro and a pin moved north.
+check-floorplan-faults: place
+	FAULT_INPUT=$(RESULTS)/3_place.odb FAULT_OUTPUT=$(WORK_HOME)/faults/3_place_faults.odb \
+	    sh -c 'mkdir -p $(WORK_HOME)/faults && openroad -exit -no_splash tests/cases/floorplan_faults/faults.tcl'
+	if openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(WORK_HOME)/faults/3_place_faults.odb \
+	    --report $(REPORTS)/synth_stat.txt --flow flow > $(WORK_HOME)/faults/check_floorplan.log 2>&1; \
+	    then cat $(WORK_HOME)/faults/check_floorplan.log; exit 1; fi
+	cat $(WORK_HOME)/faults/check_floorplan.log
+	grep -q 'is turned to R180' $(WORK_HOME)/faults/check_floorplan.log
+	grep -q 'port blob_valid is not on the east edge' $(WORK_HOME)/faults/check_floorplan.log

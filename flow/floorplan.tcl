@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl    keep-out and scan flops after the outline
+# ---------------------------------------------------------------------------
+
+source $::env(FLOORPLAN_DIR)/keepout.tcl
+
+# Scan replacement crashes once the power grid exists, so it runs here.
+source $::env(PROJECT_ROOT)/flow/scan_replace.tcl

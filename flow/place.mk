@@ -1,0 +1,14 @@
+# ---------------------------------------------------------------------------
+# place.mk    placement and scan stitching
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/detail_place.tcl
+
+# Chain 0 for apb_pclk, the rest for pix_clk
+export SCAN_CHAINS = 8
+
+# Synchronizer first stages, on which no scan chain may end
+export SYNC_FIRST_STAGES = *sync*stage0*
+
+export PLACE_DENSITY = 0.62

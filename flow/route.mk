@@ -1,0 +1,10 @@
+# ---------------------------------------------------------------------------
+# route.mk    routing and finishing
+# ---------------------------------------------------------------------------
+
+# Signals stay below TopMetal1, which carries power only with TopMetal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Filler only: decap cells placed before routing break Metal1 spacing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,10 @@
+# ---------------------------------------------------------------------------
+# synth.mk    synthesis settings
+# ---------------------------------------------------------------------------
+
+# The area script maps for delay on this kit; the speed script left slower logic.
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# ABC leaves about one buffer a gate; the floorplan step removes them.
+export REMOVE_ABC_BUFFERS     = 1

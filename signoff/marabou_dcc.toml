@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# marabou_dcc.toml    sign-off configuration of the implementation
+# ---------------------------------------------------------------------------
+
+include = "signoff/marabou_dcc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/marabou_dcc/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/marabou_dcc/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/marabou_dcc/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/marabou_dcc_func.sdc", "constraints/scan_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/marabou_dcc_shift.sdc", "constraints/scan_ports.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Taps of the chip's TopMetal2 grid on the ring, from 'make taps'
+[power]
+mode        = "func"
+sources.VDD = [["TopMetal2", 293.52, 1924.90], ["TopMetal2", 880.56, 1924.90], ["TopMetal2", 1467.60, 1924.90], ["TopMetal2", 419.36, 10.46], ["TopMetal2", 1258.08, 10.46], ["TopMetal2", 2096.80, 10.46]]
+sources.VSS = [["TopMetal2", 293.52, 1914.90], ["TopMetal2", 880.56, 1914.90], ["TopMetal2", 1467.60, 1914.90], ["TopMetal2", 419.36, 20.46], ["TopMetal2", 1258.08, 20.46], ["TopMetal2", 2096.80, 20.46]]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through dcc_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["pix_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester drives every reset pin directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.req_q*", "u_apb_regs.u_pixel_regs.hs_ack*", "u_apb_regs.u_pixel_regs.pixel_alive*"]
+reason = "request, acknowledge and alive flags of the configuration handshake, each through dcc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.hold_command*", "u_apb_regs.hold_select*", "u_apb_regs.hold_flag*", "u_apb_regs.hold_config*", "u_apb_regs.u_pixel_regs.read_hold*"]
+reason = "holding registers: the pixel side takes them when its synchronized request rises, the APB side takes the read-back after its synchronized acknowledge"
