@@ -25,7 +25,7 @@ RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,s
 TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan place cts route final views ci ci-flow flow-check check-floorplan early signoff taps paths check-floorplan-faults clean-flow FORCE
+.PHONY: synth floorplan place cts route final views ci ci-flow flow-check check-floorplan early signoff taps paths check-floorplan-faults clean-flow model-test function FORCE
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -120,7 +120,14 @@ ci-flow: flow-check check-floorplan
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
 
-ci: ci-flow early
+# Model tests, then the bench on RTL with mutants
+model-test:
+	python3 -m pytest model -q -p no:cacheprovider
+
+function: model-test
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 3
+
+ci: function ci-flow early
 
 signoff: final
 	signoff run signoff/$(DESIGN).toml
