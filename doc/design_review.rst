@@ -91,8 +91,8 @@ specification before the RTL of the labeler was completed.
 ==  ====================================  ========  ==========================================  ==========================================  ===========================================
 #   Failing case                          Severity  Fix                                         Where it is fixed                           Covered by
 ==  ====================================  ========  ==========================================  ==========================================  ===========================================
-18  The sweep reads a label released in   serious   A walk write to a label issued after the    Specification 4.4                           labeler unit bench (allocation at each
-    the previous row, a run allocates               sweep's read cancels the sweep's write.                                                 offset from a sweep read), labels run
+18  The sweep reads a label released in   serious   A walk write to a label issued after the    Specification 4.4                           labeler unit bench (random cases only),  
+    the previous row, a run allocates               sweep's read cancels the sweep's write.                                                 labels run                              
     it, and the sweep's late write sets
     the new root FREE.
 19  A held root was merged by an          serious   The held root of the last previous run      Specification 4.4                           labeler unit bench, labels run (merges one

@@ -1,0 +1,32 @@
+==============================================
+Marabou-DCC Runs
+==============================================
+
+1 Table of runs
+===============
+
+Runs r01 and r03 were made from committed files in a clean clone, at the
+commit named. Runs r02, r04 and r05 were made from the working tree during
+flow development, with the RTL or flow of the commit named. Timing
+is func mode at slow_1p08V_125C with 5% derates and 0.25 ns setup
+uncertainty, as the flow's own reports give it. Area is the standard-cell
+area without macros. A dash means that the run did not reach the stage
+that gives the figure.
+
+===  =========================  =====================  ========  ========  =========  ========  ===  ==========
+Run  Commit                     Stage reached          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===  =========================  =====================  ========  ========  =========  ========  ===  ==========
+r01  279dacb                    synthesis              \-        \-        \-         \-        \-   612,232
+r02  0876b21 RTL, earlier flow  detailed placement     -1.32     \-        \-         \-        \-   \-
+r03  279dacb                    detailed placement     -0.18     -0.95     \-         \-        \-   612,232
+r04  a1c23aa flow               clock tree             -0.02     \-        met        \-        \-   \-
+r05  11cc335 RTL                global route, stopped  \-        \-        \-         6,906     \-   \-
+===  =========================  =====================  ========  ========  =========  ========  ===  ==========
+
+2 Records
+=========
+
+Each run that decided something has a short record:
+``r01_first_synthesis.rst``, ``r02_mbist_select.rst``, ``r03_placement.rst``,
+``r04_clock_tree.rst`` and ``r05_global_route.rst``. The layout picture of
+r03 is ``placed.png``.
