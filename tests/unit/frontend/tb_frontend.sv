@@ -135,6 +135,7 @@ module tb_frontend;
 
   dcc_line_buffer #(.LANES(LANES)) u_line_buffer (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (1'b0),
     .slope_data    (slope_data),
     .beat_load     (beat_load),

@@ -60,7 +60,7 @@ module dcc_mbist_tb;
 
   for (genvar i = 0; i < 4; i++) begin : g_line
     dcc_sram_1p_512x64 u_sram (
-      .clk (clk), .scan_en (1'b0),
+      .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
       .req (i == 0 ? line_req : 1'b0), .we (line_we), .addr (line_addr), .wdata (line_wdata),
       .rdata (line_rdata[i]),
       .bist_mode (bist_mode), .bist_req (bist_req), .bist_we (bist_we), .bist_addr (bist_addr),
@@ -70,7 +70,7 @@ module dcc_mbist_tb;
 
   for (genvar i = 0; i < 4; i++) begin : g_runs
     dcc_sram_1p_512x32 u_sram (
-      .clk (clk), .scan_en (1'b0),
+      .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
       .req (1'b0), .we (1'b0), .addr (9'd0), .wdata (32'd0), .rdata (run_rdata[i]),
       .bist_mode (bist_mode), .bist_req (bist_req), .bist_we (bist_we), .bist_addr (bist_addr),
       .bist_value (bist_value), .bist_port_b (bist_port_b), .bist_mismatch (bist_mismatch[4 + i])
@@ -78,7 +78,7 @@ module dcc_mbist_tb;
   end
 
   dcc_sram_2p_512x16 u_equiv (
-    .clk (clk), .scan_en (1'b0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .rd_req (1'b0), .rd_addr (9'd0), .rd_data (equiv_rdata),
     .wr_req (1'b0), .wr_addr (9'd0), .wr_data (16'd0),
     .bist_mode (bist_mode), .bist_req (bist_req), .bist_we (bist_we), .bist_addr (bist_addr),
@@ -87,7 +87,7 @@ module dcc_mbist_tb;
 
   for (genvar i = 0; i < 4; i++) begin : g_features
     dcc_sram_2p_512x32 u_sram (
-      .clk (clk), .scan_en (1'b0),
+      .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
       .rd_req (1'b0), .rd_addr (9'd0), .rd_data (feature_rdata[i]),
       .wr_req (1'b0), .wr_addr (9'd0), .wr_data (32'd0),
       .bist_mode (bist_mode), .bist_req (bist_req), .bist_we (bist_we), .bist_addr (bist_addr),

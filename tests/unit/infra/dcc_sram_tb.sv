@@ -48,14 +48,14 @@ module dcc_sram_tb;
   end
 
   dcc_sram_1p_512x64 u_single (
-    .clk (clk), .scan_en (1'b0),
+    .clk (clk), .rst_n (1'b1), .scan_en (1'b0),
     .req (req_q), .we (we_q), .addr (addr_q), .wdata (wdata_q), .rdata (rdata),
     .bist_mode (1'b0), .bist_req (1'b0), .bist_we (1'b0), .bist_addr (9'd0),
     .bist_value (1'b0), .bist_port_b (1'b0), .bist_mismatch (mismatch_1p)
   );
 
   dcc_sram_2p_512x16 u_dual (
-    .clk (clk), .scan_en (1'b0),
+    .clk (clk), .rst_n (1'b1), .scan_en (1'b0),
     .rd_req (rd_req_q), .rd_addr (rd_addr_q), .rd_data (rd_data),
     .wr_req (wr_req_q), .wr_addr (wr_addr_q), .wr_data (wr_data_q),
     .bist_mode (1'b0), .bist_req (1'b0), .bist_we (1'b0), .bist_addr (9'd0),
