@@ -6,7 +6,7 @@ Marabou-DCC Runs
 ===============
 
 Runs r01 and r03 were made from committed files in a clean clone, at the
-commit named. Runs r02, r04 and r05 were made from the working tree during
+commit named. Runs r02, r04, r05 and r06 were made from the working tree during
 flow development, with the RTL or flow of the commit named. Timing
 is func mode at slow_1p08V_125C with 5% derates and 0.25 ns setup
 uncertainty, as the flow's own reports give it. Area is the standard-cell
@@ -21,6 +21,7 @@ r02  0876b21 RTL, earlier flow  detailed placement     -1.32     \-        \-   
 r03  279dacb                    detailed placement     -0.18     -0.95     \-         \-        \-   612,232
 r04  a1c23aa flow               clock tree             -0.02     \-        met        \-        \-   \-
 r05  11cc335 RTL                global route, stopped  \-        \-        \-         6,906     \-   \-
+r06  2e5df25, two overrides     global route, stopped  -1.09     -18.82    \-         2,808     \-   \-
 ===  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -28,5 +29,6 @@ r05  11cc335 RTL                global route, stopped  \-        \-        \-   
 
 Each run that decided something has a short record:
 ``r01_first_synthesis.rst``, ``r02_mbist_select.rst``, ``r03_placement.rst``,
-``r04_clock_tree.rst`` and ``r05_global_route.rst``. The layout picture of
+``r04_clock_tree.rst``, ``r05_global_route.rst`` and
+``r06_spread_placement.rst``. The layout picture of
 r03 is ``placed.png``.
