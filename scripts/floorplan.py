@@ -152,19 +152,29 @@ def plan_macros(core, keepout, sizes):
     # from the core edge, because the write buses between the slope gap and
     # the channels cannot cross the macros and would otherwise go round
     # through the east side, about 1.5 mm.
+    #
+    # The column runs from the core's south edge to the run rows, and the
+    # slope gap takes all the height that the macros and channels leave. Every
+    # net between the west lane and the lanes crosses the column, through the
+    # gap on Metal3 and Metal5 or over the macros on Metal5 alone, and the
+    # gap's two ends are where it turns round the inner macros.
     buffer_width, buffer_height = sizes[LINE_BUFFER]
     buffer_x = core_x0 + WEST_LANE
     top = core_y1 if buffer_x + buffer_width + MACRO_GAP <= north_x0 else north_y0 - MACRO_GAP
-    slope_gap = SLOPE_PORTS * PIN_PITCH + 2 * PIN_BORDER
+    row0_lo = core_y0
+    row0_hi = row0_lo + buffer_height + CHANNEL
     row1_hi = top - buffer_height
     row1_lo = row1_hi - CHANNEL - buffer_height
-    row0_hi = row1_lo - slope_gap - buffer_height
-    row0_lo = row0_hi - CHANNEL - buffer_height
+    slope_gap = row1_lo - row0_hi - buffer_height
+    if slope_gap < SLOPE_PORTS * PIN_PITCH + 2 * PIN_BORDER:
+        sys.exit(f"floorplan.py: the slope gap of {slope_gap:.1f} um takes no {SLOPE_PORTS} ports")
     put("*u_line_buffer*u_row1_hi*", LINE_BUFFER, buffer_x, row1_hi, "R0", "line buffer")
     put("*u_line_buffer*u_row1_lo*", LINE_BUFFER, buffer_x, row1_lo, "MX", "line buffer")
     put("*u_line_buffer*u_row0_hi*", LINE_BUFFER, buffer_x, row0_hi, "R0", "line buffer")
     put("*u_line_buffer*u_row0_lo*", LINE_BUFFER, buffer_x, row0_lo, "MX", "line buffer")
-    slope_span = (row0_hi + buffer_height + PIN_BORDER, row1_lo - PIN_BORDER)
+    # The slope ports take the middle of the gap at twice the port pitch.
+    gap_middle = (row0_hi + buffer_height + row1_lo) / 2
+    slope_span = (gap_middle - SLOPE_PORTS * PIN_PITCH, gap_middle + SLOPE_PORTS * PIN_PITCH)
     channels.append((buffer_x, row1_lo + buffer_height, buffer_x + buffer_width, row1_hi))
     channels.append((buffer_x, row0_lo + buffer_height, buffer_x + buffer_width, row0_hi))
 
@@ -210,9 +220,9 @@ def plan_macros(core, keepout, sizes):
         for b in boxes[i + 1:]:
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                 sys.exit(f"floorplan.py: macros overlap at {a} and {b}")
-    if row0_lo < core_y0 or feature0 < core_y0:
+    if row0_lo < core_y0 - 1e-6 or feature0 < core_y0:
         sys.exit("floorplan.py: the core is too low for the macro columns")
-    return placed, slope_span, blob_span, corridors, reserves
+    return placed, slope_span, blob_span, corridors, reserves, buffer_east + CORRIDOR
 
 
 # ---------------------------------------------------------------------------
@@ -331,9 +341,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 """)
 
 
-def write_pins(path, die, slope_span, blob_span):
+def write_pins(path, die, slope_span, blob_span, column_east):
     width = die[2]
     middle = width / 2
+    apb_span = (column_east + PIN_BORDER, middle - 20 - PIN_BORDER)
     with open(path, "w") as out:
         out.write(banner("pins.tcl", "port sides from the data flow"))
         out.write(f"""
@@ -345,8 +356,8 @@ set_io_pin_constraint -region left:{slope_span[0]:.2f}-{slope_span[1]:.2f} \\
 set_io_pin_constraint -region right:{blob_span[0]:.2f}-{blob_span[1]:.2f} \\
     -pin_names [get_ports {{blob_valid blob_ready blob_data[*] blob_last}}]
 
-# APB, south edge below the register file
-set_io_pin_constraint -region bottom:{0.05 * width:.2f}-{0.40 * width:.2f} \\
+# APB, south edge between the line-buffer column and the clock pins
+set_io_pin_constraint -region bottom:{apb_span[0]:.2f}-{apb_span[1]:.2f} \\
     -pin_names [get_ports {{apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}}]
 
 # Pixel clock and reset, middle of the south edge
@@ -377,7 +388,7 @@ def main():
     cell_area = total - buffers
 
     die, core, keepout = outline()
-    placed, slope_span, blob_span, corridors, reserves = plan_macros(core, keepout, sizes)
+    placed, slope_span, blob_span, corridors, reserves, column_east = plan_macros(core, keepout, sizes)
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     keepout_in_core = (core[2] - keepout[0]) * (core[3] - keepout[1])
@@ -388,7 +399,7 @@ def main():
     write_keepout(os.path.join(options.out, "keepout.tcl"), keepout)
     write_corridors(os.path.join(options.out, "corridors.tcl"), corridors, reserves)
     write_macros(os.path.join(options.out, "macros.tcl"), placed)
-    write_pins(os.path.join(options.out, "pins.tcl"), die, slope_span, blob_span)
+    write_pins(os.path.join(options.out, "pins.tcl"), die, slope_span, blob_span, column_east)
 
     summary = {
         "die": die, "core": core, "keepout": keepout,
