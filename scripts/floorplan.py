@@ -41,6 +41,7 @@ PIN_BORDER = 10.0    # between a pin group and the macro beside it
 CORRIDOR   = 40.0    # cell-free strip east of the line buffer, for its buses
 RESERVE    = 40.0    # middle of each SRAM channel kept from the global placer
 WEST_LANE  = 240.0   # routing channel between the line buffer and the west edge
+GAP_POCKET = 200.0   # open ends of the slope gap, for the ingress and the window registers
 
 # ---------------------------------------------------------------------------
 # Macros, by master and instance name
@@ -208,6 +209,17 @@ def plan_macros(core, keepout, sizes):
     reserves = [(x0, (y0 + y1 - RESERVE) / 2, x1, (y0 + y1 + RESERVE) / 2)
                 for x0, y0, x1, y1 in channels if RESERVE > 0]
 
+    # The slope gap is wide for the nets that cross the column, not for
+    # cells: left open, the placer spread a lane over it and over the west
+    # lane. Only its two ends stay open, the west one (with the west lane
+    # beside it) for the ingress and the beat register, the east one for the
+    # window and carry registers. The rest of the gap and the west lane
+    # beside the outer macros and channels are kept from the global placer.
+    gap_y0, gap_y1 = row0_hi + buffer_height, row1_lo
+    reserves.append((buffer_x + GAP_POCKET, gap_y0, buffer_east - GAP_POCKET, gap_y1))
+    reserves.append((core_x0, row0_lo, buffer_x, row0_hi))
+    reserves.append((core_x0, row1_lo + buffer_height, buffer_x, row1_hi + buffer_height))
+
     # Fit
     boxes = [m["box"] for m in placed]
     for m in placed:
@@ -297,7 +309,8 @@ lassign [lmap value {{{values}}} {{expr {{round($value * $to_dbu)}}}}] x0 y0 x1 
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 """)
         out.write("""
-# Channel middles: soft, so that only legalization and buffering use them
+# Channel middles, the slope gap's middle and the west lane beside the outer
+# macros: soft, so that only legalization and buffering use them
 """)
         for box in reserves:
             values = " ".join(f"{value:.2f}" for value in box)

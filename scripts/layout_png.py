@@ -21,6 +21,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--congestion", help="global-route congestion report to mark in orange")
+parser.add_argument("--units", action="store_true", help="colour the cells of each top-level unit")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -60,6 +61,21 @@ for instance in block.getInsts():
 pixel_area = (1.0 / scale) ** 2
 shade = np.clip(density / pixel_area, 0.0, 1.0)
 image[:] = (image * (1.0 - 0.75 * shade[..., None]) + np.array([60, 60, 60]) * 0.75 * shade[..., None]).astype(np.uint8)
+
+# Cells of the top-level units, each in its own colour; the rest grey
+UNIT_COLOURS = {
+    "g_lane[0]": (220, 0, 0), "g_lane[1]": (0, 160, 0), "u_line_buffer": (0, 0, 230),
+    "u_slope_ingress": (255, 140, 0), "u_run_encoder": (160, 0, 160), "u_run_labeler": (0, 170, 170),
+    "u_feature_accumulator": (120, 120, 0), "u_lane_feed": (0, 0, 0), "u_apb_regs": (255, 0, 255),
+}
+if arguments.units:
+    for instance in block.getInsts():
+        if instance.getMaster().isBlock() or not instance.isPlaced():
+            continue
+        unit = instance.getName().replace("\\", "").split(".")[0]
+        fill(instance.getBBox(), UNIT_COLOURS.get(unit, (170, 170, 170)))
+    for unit, colour in UNIT_COLOURS.items():
+        print(f"layout_png: {unit} {colour}", file=sys.stderr)
 
 for blockage in block.getBlockages():
     fill(blockage.getBBox(), (220, 60, 60), 0.35)
