@@ -743,7 +743,13 @@ therefore stands 240 um in from the west core edge, and the strips west of
 the two inner macros are kept free of cells for those nets. A strip of
 40 um east of the column is kept free of cells as well, and the lane
 feed's registers stand just east of it (section 4.7). The channels
-between facing macros are 120 um wide.
+between facing macros are 120 um wide. The column stands on the core's
+south edge, and the gap between the row pairs takes the height that the
+macros and channels leave, about 334 um, since every net between the west
+lane and the lanes crosses the column there or over the macros on Metal5
+alone. Only the gap's two ends hold cells; its middle and the west lane
+beside the outer macros are kept for routing. The APB pins stand on the
+south edge east of the column.
 
 6.4 Power grid
 --------------

@@ -265,8 +265,11 @@ set to_dbu  [$block getDbUnitsPerMicron]
 set keepout [list {x0} {y0} {x1} {y1}]
 lassign [lmap value $keepout {{expr {{round($value * $to_dbu)}}}}] x0 y0 x1 y1
 
-# Placement
+# Placement. The row just under the keep-out is blocked too: its upper
+# Metal1 rail lies on the keep-out's edge, where the routing blockage cuts
+# it, and a cell there has no VSS (PSM-0069 in the flow check, r27b).
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+odb::dbBlockage_create $block $x0 [expr {{$y0 - round({ROW_HEIGHT} * $to_dbu)}}] $x1 $y0
 
 # Routing and power, on every layer
 foreach layer [[ord::get_db_tech] getLayers] {{
