@@ -14,7 +14,11 @@ by ``make views`` from the final routed database into ``build/views``.
 The figures of this document come from run r13. Its layout was made at
 commit b377954, its sign-off ran at c28107b and its views were written at
 7e1d3fb. They will be replaced by those of the final run, so each is kept
-in a table that names its source.
+in a table that names its source. The floorplan has changed since r13
+(5234ddc): the line-buffer column stands on the south edge, the slope pins
+stand within y = 564 to 828 um on the west edge, and the APB pins within
+x = 1,098 to 1,228 um on the south edge. The pin table of section 2
+is still r13's.
 
 The views are listed below.
 

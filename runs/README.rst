@@ -41,6 +41,8 @@ r23  a1afb25 RTL, vy1..3        global route, stopped  \-        \-        \-   
 r24  50ee9e3 (vy2)              global route, stopped  \-        \-        \-         not conv  \-   \-
 r25  0ccda3b (vy2)              global route, kept     \-        \-        \-         ~1,420    \-   \-
 r26  0db9066 ECO on r13         GDS, sign-off partial  -0.377    -2.34     -0.337     0         0    \-
+r27a e08f5f7                    global route, failed   -0.651 m  \-        -0.981 m   0         \-   \-
+r27b ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
 ===  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -54,11 +56,17 @@ Each run that decided something has a short record:
 ``r13_first_full_pass.rst``, ``r13_workloads.rst`` (power, IR drop, MBIST
 and scan of r13 by workload), ``r14_eco.rst``, ``r15_clock_tree.rst``,
 ``r16_r18_channels.rst``, ``r19_slope_gap.rst``,
-``r20_inner_macros.rst``, ``r22_trials.rst`` and ``r23_r13_flow.rst``.
+``r20_inner_macros.rst``, ``r22_trials.rst``, ``r23_r13_flow.rst`` and
+``r27_wide_gap.rst``.
 Runs r22 to r24 were built from branches of trial flows, named in their
 records; r22's overflow is the best of its three trials. WNS of r16, r17 and r19 is after the repair at
 the clock tree, on the calibrated estimate; "not conv" marks a global
-route stopped or failed before its overflow was reported. WNS and TNS of r07 to r12 are at placement;
+route stopped or failed before its overflow was reported. r27a's "m"
+figures are the repair's own after global route, on its parasitics and
+with the flow's margins (0.15 ns setup, 0.10 ns hold), hold at the fast
+corner; its overflow is the first route's, before the repair's
+incremental route failed. r27b's is at the 30th iteration, where it was
+stopped. WNS and TNS of r07 to r12 are at placement;
 r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record``. The layout picture of

@@ -115,9 +115,33 @@ and still ended at -0.334 ns on the scan input of
 registers of clock subtrees that arrive far apart. Section 6 gives how
 far r27b got.
 
-5 Next
+6 r27b's global route
+=====================
+
+Overflowing gcells in the router's reports (``congestion-N.rpt``):
+
+=====  ====  ====  =====
+Run    10    20    30
+=====  ====  ====  =====
+r27a   0     \-    \-
+r27b   436   424   1,504
+=====  ====  ====  =====
+
+r27b was stopped at the 32nd iteration. Its overflow lay in the 40 um
+strip between the line-buffer column and the run rows and, by the 30th
+iteration, over the run-row macros and the upper line-buffer macro on
+Metal5 (``r27b_congestion.png``): with the west lane beside the outer
+macros closed, the cells left in the northwest corner (labeler and part of
+lane 1) reach the rest of the block only through that strip or over the
+macros. Its flow check also found the row under the keep-out without VSS
+(PSM-0069), which 5234ddc blocks.
+
+7 Next
 ======
 
+- Close the northwest corner to lane logic as well, or leave the west lane
+  beside the upper macros open, and judge it at global route against
+  r27a's zero.
 - The placement of the lanes and of the ingress, and the clock gates
   standing apart from their subtrees, are the causes to fix before the
   tree: hold the clock gates with their registers, and give the ingress
