@@ -13,37 +13,37 @@ uncertainty, as the flow's own reports give it. Area is the standard-cell
 area without macros. A dash means that the run did not reach the stage
 that gives the figure.
 
-===  =========================  =====================  ========  ========  =========  ========  ===  ==========
-Run  Commit                     Stage reached          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
-===  =========================  =====================  ========  ========  =========  ========  ===  ==========
-r01  279dacb                    synthesis              \-        \-        \-         \-        \-   612,232
-r02  0876b21 RTL, earlier flow  detailed placement     -1.32     \-        \-         \-        \-   \-
-r03  279dacb                    detailed placement     -0.18     -0.95     \-         \-        \-   612,232
-r04  a1c23aa flow               clock tree             -0.02     \-        met        \-        \-   \-
-r05  11cc335 RTL                global route, stopped  \-        \-        \-         6,906     \-   \-
-r06  2e5df25, two overrides     global route, stopped  -1.09     -18.82    \-         2,808     \-   \-
-r07  61dbe86, four changes      clock tree; GR trial   0.00      0.00      \-         567       \-   \-
-r08  c6fdca5                    global route, stopped  -0.70     -120.44   \-         \-        \-   \-
-r09  b8f8d7e RTL, 40 um strip   global route, stopped  0.00      0.00      \-         2,721     \-   \-
-r10  b8f8d7e RTL, 120 um strip  global route, stopped  \-        \-        \-         4,112     \-   \-
-r11  b8f8d7e RTL, west lane     global route, stopped  -0.03     -0.03     \-         4,428     \-   \-
-r12  b8f8d7e RTL, 240 um lane   clock tree, stopped    -3.38     -2938.97  \-         \-        \-   \-
-r13  b377954                    GDS, full sign-off     -1.224    -19.14    -0.137     0         0    1,009,839
-r14  12abec5 ECO on r13         detailed route, stop   \-        \-        \-         \-        \-   \-
-r15  36663d9 flow, r13 place    clock tree trials      \-        \-        \-         \-        \-   \-
-r16  36663d9 flow, r13 synth    global route, stopped  +0.497    \-        \-         not conv  \-   \-
-r17  78539fe RTL part           clock tree             -0.037    \-        \-         \-        \-   \-
-r18  36663d9 flow, r17 synth    global route, stopped  \-        \-        \-         not conv  \-   \-
-r19  92e70e5                    global route, failed   +0.151    \-        \-         3,785     \-   \-
-r20  a7753f1                    global route, failed   \-        \-        \-         not conv  \-   \-
-r22  a1afb25 RTL, var-x1..3     global route, failed   \-        \-        \-         4,268     \-   \-
-r23  a1afb25 RTL, vy1..3        global route, stopped  \-        \-        \-         not conv  \-   \-
-r24  50ee9e3 (vy2)              global route, stopped  \-        \-        \-         not conv  \-   \-
-r25  0ccda3b (vy2)              global route, kept     \-        \-        \-         ~1,420    \-   \-
-r26  0db9066 ECO on r13         GDS, sign-off partial  -0.377    -2.34     -0.337     0         0    \-
-r27a e08f5f7                    global route, failed   -0.651 m  \-        -0.981 m   0         \-   \-
-r27b ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
-===  =========================  =====================  ========  ========  =========  ========  ===  ==========
+====  =========================  =====================  ========  ========  =========  ========  ===  ==========
+Run   Commit                     Stage reached          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+====  =========================  =====================  ========  ========  =========  ========  ===  ==========
+r01   279dacb                    synthesis              \-        \-        \-         \-        \-   612,232
+r02   0876b21 RTL, earlier flow  detailed placement     -1.32     \-        \-         \-        \-   \-
+r03   279dacb                    detailed placement     -0.18     -0.95     \-         \-        \-   612,232
+r04   a1c23aa flow               clock tree             -0.02     \-        met        \-        \-   \-
+r05   11cc335 RTL                global route, stopped  \-        \-        \-         6,906     \-   \-
+r06   2e5df25, two overrides     global route, stopped  -1.09     -18.82    \-         2,808     \-   \-
+r07   61dbe86, four changes      clock tree; GR trial   0.00      0.00      \-         567       \-   \-
+r08   c6fdca5                    global route, stopped  -0.70     -120.44   \-         \-        \-   \-
+r09   b8f8d7e RTL, 40 um strip   global route, stopped  0.00      0.00      \-         2,721     \-   \-
+r10   b8f8d7e RTL, 120 um strip  global route, stopped  \-        \-        \-         4,112     \-   \-
+r11   b8f8d7e RTL, west lane     global route, stopped  -0.03     -0.03     \-         4,428     \-   \-
+r12   b8f8d7e RTL, 240 um lane   clock tree, stopped    -3.38     -2938.97  \-         \-        \-   \-
+r13   b377954                    GDS, full sign-off     -1.224    -19.14    -0.137     0         0    1,009,839
+r14   12abec5 ECO on r13         detailed route, stop   \-        \-        \-         \-        \-   \-
+r15   36663d9 flow, r13 place    clock tree trials      \-        \-        \-         \-        \-   \-
+r16   36663d9 flow, r13 synth    global route, stopped  +0.497    \-        \-         not conv  \-   \-
+r17   78539fe RTL part           clock tree             -0.037    \-        \-         \-        \-   \-
+r18   36663d9 flow, r17 synth    global route, stopped  \-        \-        \-         not conv  \-   \-
+r19   92e70e5                    global route, failed   +0.151    \-        \-         3,785     \-   \-
+r20   a7753f1                    global route, failed   \-        \-        \-         not conv  \-   \-
+r22   a1afb25 RTL, var-x1..3     global route, failed   \-        \-        \-         4,268     \-   \-
+r23   a1afb25 RTL, vy1..3        global route, stopped  \-        \-        \-         not conv  \-   \-
+r24   50ee9e3 (vy2)              global route, stopped  \-        \-        \-         not conv  \-   \-
+r25   0ccda3b (vy2)              global route, kept     \-        \-        \-         ~1,420    \-   \-
+r26   0db9066 ECO on r13         GDS, sign-off partial  -0.377    -2.34     -0.337     0         0    \-
+r27a  e08f5f7                    global route, failed   -0.651 m  \-        -0.981 m   0         \-   \-
+r27b  ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
+====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
 =========

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 r27 Wide slope gap: the new RTL's first global route
-==================================================
+====================================================
 
 1 Runs
 ======
@@ -112,10 +112,10 @@ of the column.
 The hold repair at r27b's tree needed 2,808 buffers, against r27a's 601,
 and still ended at -0.334 ns on the scan input of
 ``g_lane[1].u_lane.m4_q[8]``: the chains, stitched by location, join
-registers of clock subtrees that arrive far apart. Section 6 gives how
+registers of clock subtrees that arrive far apart. Section 5 gives how
 far r27b got.
 
-6 r27b's global route
+5 r27b's global route
 =====================
 
 Overflowing gcells in the router's reports (``congestion-N.rpt``):
@@ -135,6 +135,34 @@ macros closed, the cells left in the northwest corner (labeler and part of
 lane 1) reach the rest of the block only through that strip or over the
 macros. Its flow check also found the row under the keep-out without VSS
 (PSM-0069), which 5234ddc blocks.
+
+6 The tree's padding
+====================
+
+On r27a's tree (placement estimate, slow corner), 400 of 8,629 clock
+sinks have no root delay buffer on their path; the others have 1 to 32,
+most 27 or 28. The latest sinks without padding are the line buffer's
+carry registers, at 5.41 ns: seven trunk levels (1.57 ns), a leaf buffer
+0.66 ns away from the carry gate, the gate itself (sg13g2_slgcp_1, 0.72
+ns into 0.108 pF), and nine levels of its subtree, two of them over 0.37
+ns of wire. Every other branch is padded towards that subtree.
+
+A trial on branch g6 (be1949a, not in the flow) moved each of the 172
+clock gates to the median of its registers before the tree, 278 um on
+average, and built the tree on r27a's placement with the flow's options:
+
+==========================================  =========  ===========
+Figure                                      as placed  gates moved
+==========================================  =========  ===========
+Latest pix_clk sink (ns)                    5.655      5.533
+Earliest pix_clk sink (ns)                  2.476      2.344
+Carry register ``carry_middle_q[23]`` (ns)  5.354      5.156
+Root delay buffers                          371        393
+==========================================  =========  ===========
+
+The gates' places account for about 0.1 to 0.2 ns; the depth of the
+subtrees and the trunk account for the rest. The insertion target stays
+pending.
 
 7 Next
 ======
