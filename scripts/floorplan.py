@@ -219,6 +219,10 @@ def plan_macros(core, keepout, sizes):
     reserves.append((buffer_x + GAP_POCKET, gap_y0, buffer_east - GAP_POCKET, gap_y1))
     reserves.append((core_x0, row0_lo, buffer_x, row0_hi))
     reserves.append((core_x0, row1_lo + buffer_height, buffer_x, row1_hi + buffer_height))
+    # The northwest corner, west of the run rows and above the column, is
+    # kept from the placer too: with the west lane closed, its cells reach
+    # the block only through the 40 um strips by the run rows (r27b).
+    reserves.append((core_x0, top, north_x0, core_y1))
 
     # Fit
     boxes = [m["box"] for m in placed]
