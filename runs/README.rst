@@ -43,6 +43,8 @@ r25   0ccda3b (vy2)              global route, kept     \-        \-        \-  
 r26   0db9066 ECO on r13         GDS, sign-off partial  -0.377    -2.34     -0.337     0         0    \-
 r27a  e08f5f7                    global route, failed   -0.651 m  \-        -0.981 m   0         \-   \-
 r27b  ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
+r27c  8624047 (g4)               clock tree, stopped    \-        \-        \-         \-        \-   \-
+r27d  9e28f86 (g5), 7b70358      global route, repair   +0.061 m  \-        met m      0         \-   \-
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -66,7 +68,9 @@ figures are the repair's own after global route, on its parasitics and
 with the flow's margins (0.15 ns setup, 0.10 ns hold), hold at the fast
 corner; its overflow is the first route's, before the repair's
 incremental route failed. r27b's is at the 30th iteration, where it was
-stopped. WNS and TNS of r07 to r12 are at placement;
+stopped. r27d's "m" figures are the tree's repair, with the same
+margins on the placement estimate; its overflow is its first global
+route's. WNS and TNS of r07 to r12 are at placement;
 r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record``. The layout picture of

@@ -136,7 +136,37 @@ lane 1) reach the rest of the block only through that strip or over the
 macros. Its flow check also found the row under the keep-out without VSS
 (PSM-0069), which 5234ddc blocks.
 
-6 The tree's padding
+6 r27c and r27d
+===============
+
+Two trials were started side by side from clean worktrees with five
+threads each, one change each against r27b:
+
+- r27c (branch g4, 8624047): only the gap's middle kept from the placer;
+  the west lane open again. Lane 1 spread again (the middle 80% of its
+  cells by x between 110 and 1,389 um), and the tree's hold repair needed
+  2,948 buffers. It was stopped in global routing's pin access.
+- r27d (branch g5, 9e28f86; main 7b70358): r27b with the northwest corner,
+  west of the run rows and above the column, kept from the placer as well
+  (``r27d_units.png``). Both lanes stand together east of the column,
+  lane 1 in the south (y from 91 to 696 um for the middle 80%), and the
+  corner is empty.
+
+=============================  =============  ==========  =============
+Figure                         r27a           r27b        r27d
+=============================  =============  ==========  =============
+Setup after the tree's repair  -0.376 ns (m)  \-          +0.061 ns (m)
+Hold buffers at the tree       601            2,808       956
+Overflow, first route          0 (10 its)     1,504 (30)  0 (11 its)
+Metal2 / Metal3 usage          42.1% / 39.1%  \-          38.5% / 35.6%
+=============================  =============  ==========  =============
+
+(m): the repair's own figure with its 0.15 ns setup margin, on the
+placement estimate. The tree's repair left r27d with 0 hold endpoints
+under the 0.10 ns margin. Section 8 gives where r27d stood when this
+record was last written.
+
+7 The tree's padding
 ====================
 
 On r27a's tree (placement estimate, slow corner), 400 of 8,629 clock
@@ -164,12 +194,12 @@ The gates' places account for about 0.1 to 0.2 ns; the depth of the
 subtrees and the trunk account for the rest. The insertion target stays
 pending.
 
-7 Next
+8 Next
 ======
 
-- Close the northwest corner to lane logic as well, or leave the west lane
-  beside the upper macros open, and judge it at global route against
-  r27a's zero.
+- r27d, the floorplan on main from 7b70358, is the base for the next
+  route: its repair after global route and its detailed route decide
+  whether the hold and setup figures of r27a were the placement's.
 - The placement of the lanes and of the ingress, and the clock gates
   standing apart from their subtrees, are the causes to fix before the
   tree: hold the clock gates with their registers, and give the ingress
