@@ -747,8 +747,9 @@ between facing macros are 120 um wide. The column stands on the core's
 south edge, and the gap between the row pairs takes the height that the
 macros and channels leave, about 334 um, since every net between the west
 lane and the lanes crosses the column there or over the macros on Metal5
-alone. Only the gap's two ends hold cells; its middle and the west lane
-beside the outer macros are kept for routing. The APB pins stand on the
+alone. Only the gap's two ends hold cells; its middle, the west lane
+beside the outer macros and the corner west of the run rows are kept for
+routing. The APB pins stand on the
 south edge east of the column.
 
 6.4 Power grid
