@@ -44,7 +44,7 @@ r26   0db9066 ECO on r13         GDS, sign-off partial  -0.377    -2.34     -0.3
 r27a  e08f5f7                    global route, failed   -0.651 m  \-        -0.981 m   0         \-   \-
 r27b  ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
 r27c  8624047 (g4)               clock tree, stopped    \-        \-        \-         \-        \-   \-
-r27d  9e28f86 (g5), 7b70358      global route, repair   +0.061 m  \-        met m      0         \-   \-
+r27d  9e28f86 (g5), 7b70358      detailed route         -1.01     -29.88    -0.138 m   0         0    \-
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -68,9 +68,11 @@ figures are the repair's own after global route, on its parasitics and
 with the flow's margins (0.15 ns setup, 0.10 ns hold), hold at the fast
 corner; its overflow is the first route's, before the repair's
 incremental route failed. r27b's is at the 30th iteration, where it was
-stopped. r27d's "m" figures are the tree's repair, with the same
-margins on the placement estimate; its overflow is its first global
-route's. WNS and TNS of r07 to r12 are at placement;
+stopped. r27d's WNS and TNS are the global-route stage's closing report;
+its hold is the repair's own after global route, with the 0.10 ns margin,
+on one endpoint; its overflow is its first global route's; its DRC is the
+detailed router's count after its second iteration, before the antenna
+round, which had not ended at the stop. WNS and TNS of r07 to r12 are at placement;
 r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record``. The layout picture of

@@ -166,6 +166,27 @@ placement estimate. The tree's repair left r27d with 0 hold endpoints
 under the 0.10 ns margin. Section 8 gives where r27d stood when this
 record was last written.
 
+r27d went on through the whole global-route stage, the first build of
+the new RTL to do so (``5_1_grt.odb`` written after 27 minutes):
+
+- repair_design: 270 buffers on 279 nets;
+- repair_timing: 667 endpoints under the 0.15 ns margin at the start,
+  +0.007 ns with the margin at its end;
+- hold: 1,089 endpoints under the 0.10 ns margin, 34 buffers, one endpoint
+  left at -0.138 ns with the margin (``u_line_buffer.u_row1_hi.rdata[47]``,
+  scan input, from the APB side's ``read_hold[21]``);
+- the stage's closing report (``5_global_route.rpt``, after the
+  incremental routes) reads setup at -1.01 ns (TNS -29.88 ns) and pix_clk
+  at 9.52 ns at least: ``u_lane_feed.lane_slot_cycle`` to
+  ``g_lane[0].u_lane.by_middle_q[16]``, 1.7 ns in the select's buffer
+  tree and 7 ns of lane arithmetic, launched at 4.5 ns of clock latency.
+
+Its detailed route was then started again with 14 threads from
+``5_1_grt.odb`` (ORFS ``do-5_2_route``). It ended its first iteration
+with 6 violations and its second with 0, 22 minutes in; the antenna
+repair round after it (one net) was still running when this record was
+last written, so no final database, GDS or sign-off run of r27d exists.
+
 7 The tree's padding
 ====================
 
@@ -198,8 +219,9 @@ pending.
 ======
 
 - r27d, the floorplan on main from 7b70358, is the base for the next
-  route: its repair after global route and its detailed route decide
-  whether the hold and setup figures of r27a were the placement's.
+  run: finish it to GDS, run ``make signoff`` on it, and then take setup
+  (the lane feed's slot select into the lane arithmetic, -1.01 ns at
+  global route) and the tree.
 - The placement of the lanes and of the ingress, and the clock gates
   standing apart from their subtrees, are the causes to fix before the
   tree: hold the clock gates with their registers, and give the ingress
