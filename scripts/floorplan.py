@@ -316,8 +316,9 @@ lassign [lmap value {{{values}}} {{expr {{round($value * $to_dbu)}}}}] x0 y0 x1 
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 """)
         out.write("""
-# Channel middles, the slope gap's middle and the west lane beside the outer
-# macros: soft, so that only legalization and buffering use them
+# Channel middles, the slope gap's middle, the west lane beside the outer
+# macros and the northwest corner: soft, so that only legalization and
+# buffering use them
 """)
         for box in reserves:
             values = " ".join(f"{value:.2f}" for value in box)
