@@ -25,7 +25,7 @@ RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,s
 TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan place cts route final eco views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
+.PHONY: synth floorplan place cts route final eco paths-final views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
         power-faults taps paths check-floorplan-faults clean-flow model-test function FORCE
 
@@ -93,17 +93,21 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # Last setup, hold and clock-pin slew repairs on the routed database, as a
-# variant of its own, on sign-off's parasitics of the final database. Sign-off
-# still reads the base results.
+# variant of its own, on sign-off's parasitics of the base variant's final
+# database. The ECO variant's database is the final one: sign-off, the own
+# checks of the final netlist and the views read it (FINAL).
 ECO_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco
+FINAL          := $(ECO_RESULTS)
 ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
-ECO_SETTINGS   := ECO_NET_LIMIT=600 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
+# The net limit is 2% of the nets. On r27d the repair touched 852 (85 clock
+# leaf buffers, 228 hold buffers, 59 setup edits), over the 1% set on r13.
+ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
                   ECO_SETUP_MARGIN=0.05 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.02 \
                   ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0
 
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO_PARASITICS) -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml -D variant=base --only parasitics --out $(ECO_PARASITICS) -j $(NUM_CORES)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_SETTINGS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -118,8 +122,8 @@ VIEW_SDC     := $(addprefix $(VIEWS)/constraints/,marabou_dcc_func.sdc marabou_d
 VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
                 $(VIEWS)/$(DESIGN)_scan_chains.txt $(VIEW_SDC)
-FINAL_DB     := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/scan_chains.txt
-VIEWS_RUN    := $(ORFS) run RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS)
+FINAL_DB     := $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(RESULTS)/scan_chains.txt
+VIEWS_RUN    := $(ORFS) run RESULTS_DIR=$(FINAL) VIEWS_DIR=$(VIEWS)
 VIEWS_AGREE  := openroad -python -exit -no_splash scripts/views_agree.py --lef $(VIEWS)/$(DESIGN).lef \
                 --lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
                 --netlist $(VIEWS)/$(DESIGN).v --physical $(VIEWS)/$(DESIGN)_physical.v \
@@ -128,7 +132,7 @@ VIEWS_AGREE  := openroad -python -exit -no_splash scripts/views_agree.py --lef $
 # The views follow the final database by its content. A database that is
 # there is taken as it stands, so the views never start the layout again;
 # only a missing one is built.
-$(STAMPS)/views.sha256: FORCE | $(if $(filter-out $(wildcard $(FINAL_DB)),$(FINAL_DB)),$(RESULTS)/6_final.gds)
+$(STAMPS)/views.sha256: FORCE | $(if $(filter-out $(wildcard $(FINAL_DB)),$(FINAL_DB)),$(FINAL)/6_final.gds)
 	@$(STAMP) $@ --files $(FINAL_DB) flow/views.tcl flow/views_abstract.tcl signoff/marabou_dcc.toml \
 	    --values "$(TOOLS)"
 
@@ -146,7 +150,7 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(S
 
 $(VIEWS)/$(DESIGN).gds: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(FINAL)/6_final.gds $@
 
 $(VIEWS)/$(DESIGN)_scan_chains.txt: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS)
@@ -162,12 +166,12 @@ views: $(VIEW_FILES) $(VIEWS)/$(DESIGN)_summary.txt
 	    test -s $$log || { echo "views: no log $$log"; exit 1; }; \
 	    ! grep -E '\[(ERROR|WARNING) (STA|ODB|RCX)-[0-9]+\]' $$log || exit 1; \
 	done
-	$(VIEWS_AGREE) --odb $(RESULTS)/6_final.odb
+	$(VIEWS_AGREE) --odb $(FINAL)/6_final.odb
 
 # The check must reject a dropped port and a flipped direction, and an
 # abstract with a pin off its edge, a tap without its pin and an open layer.
 views-faults: $(VIEW_FILES)
-	VIEWS=$(VIEWS) RESULTS=$(RESULTS) bash tests/cases/views_faults/run.sh
+	VIEWS=$(VIEWS) RESULTS=$(FINAL) bash tests/cases/views_faults/run.sh
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -197,9 +201,10 @@ function: model-test
 
 ci: function ci-flow early
 
-# The own checks and the views run whatever the verdict, and any failure fails.
-signoff: final
-	status=0; signoff run signoff/$(DESIGN).toml || status=$$?; \
+# Sign-off reads the ECO variant. The own checks and the views run whatever
+# the verdict, and any failure fails.
+signoff: eco
+	status=0; signoff run signoff/$(DESIGN).toml -D variant=eco || status=$$?; \
 	    $(MAKE) own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
@@ -209,50 +214,50 @@ signoff: final
 own-checks: scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization \
             clock-insertion power-faults
 
-scan-shift: final
-	python3 scripts/gate/scan_shift.py $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+scan-shift: eco
+	python3 scripts/gate/scan_shift.py $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 
-four-state: final
+four-state: eco
 	python3 scripts/gate/four_state.py $(RESULTS)/1_2_yosys.v
-	python3 scripts/gate/four_state.py $(RESULTS)/6_final.odb
+	python3 scripts/gate/four_state.py $(FINAL)/6_final.odb
 
 # The checks must reject a cut chain, a flop on no chain, a control flop
 # without its reset and crossed MBIST fail bits.
-gate-faults: final
-	python3 scripts/gate/expect_faults.py scan $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
-	python3 scripts/gate/expect_faults.py offchain $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+gate-faults: eco
+	python3 scripts/gate/expect_faults.py scan $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
+	python3 scripts/gate/expect_faults.py offchain $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 	python3 scripts/gate/expect_faults.py reset $(RESULTS)/1_2_yosys.v
-	python3 scripts/gate/expect_faults.py mbist $(RESULTS)/6_final.v
+	python3 scripts/gate/expect_faults.py mbist $(FINAL)/6_final.v
 
 # Idle and half-width power over full load at typical, with the SRAM enables
 # watched. Each run's activity is kept for the IR check.
-power-ratios: final
-	python3 scripts/power/power_ratios.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
-	    --odb $(RESULTS)/6_final.odb --out $(CURDIR)/build/power/ratios --keep-vcd
+power-ratios: eco
+	python3 scripts/power/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef \
+	    --odb $(FINAL)/6_final.odb --out $(CURDIR)/build/power/ratios --keep-vcd
 
 # Static drop of both rails for each workload, fed at the twelve taps
 ir-workloads: power-ratios
-	python3 scripts/power/ir_workloads.py $(RESULTS) --power $(CURDIR)/build/power/ratios \
+	python3 scripts/power/ir_workloads.py $(FINAL) --power $(CURDIR)/build/power/ratios \
 	    --out $(CURDIR)/build/power/ir --threads 3
 
 # MBIST run and a stuck cell in one macro of each type, on the routed netlist
-mbist-gate: final
-	bash tests/mbist_fault/run.sh $(RESULTS)/6_final.v
+mbist-gate: eco
+	bash tests/mbist_fault/run.sh $(FINAL)/6_final.v
 
-gated-flops: final
-	openroad -python -exit -no_splash scripts/power/gated_flops.py $(RESULTS)/6_final.odb
+gated-flops: eco
+	openroad -python -exit -no_splash scripts/power/gated_flops.py $(FINAL)/6_final.odb
 
 utilization: place
 	openroad -python -exit -no_splash scripts/power/utilization.py $(RESULTS)/3_place.odb
 
-clock-insertion: final
-	INSERTION_ODB=$(RESULTS)/6_final.odb INSERTION_SPEF=$(RESULTS)/6_final.spef \
+clock-insertion: eco
+	INSERTION_ODB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL)/6_final.spef \
 	    openroad -exit -no_splash -threads 3 scripts/power/clock_insertion.tcl
 
 # Each of the six checks must reject its broken input. The IR case reads the
 # full-load activity of the power-ratio run.
 power-faults: power-ratios
-	RESULTS=$(RESULTS) bash tests/cases/power_faults/run.sh
+	RESULTS=$(FINAL) PLACED_ODB=$(RESULTS)/3_place.odb bash tests/cases/power_faults/run.sh
 
 taps: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb openroad -exit -no_splash scripts/power_taps.tcl
@@ -266,6 +271,14 @@ clean-flow:
 paths: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	    PATHS_ODB=$(RESULTS)/3_place.odb \
+	    PATHS_SDC="$(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc"
+
+# The ten worst setup endpoints of the final database, on the parasitics of
+# the last sign-off run, with cell and wire delay
+paths-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_final \
+	    PATHS_ODB=$(FINAL)/6_final.odb PATHS_COUNT=10 \
+	    PATHS_SPEF=$(CURDIR)/build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef \
 	    PATHS_SDC="$(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc"
 
 # The check must reject a placed design with a turned macro and a pin moved north.

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# worst_paths.tcl    worst setup paths of a placed design, by unit
+# worst_paths.tcl    worst setup endpoints of a design, by unit
 # ---------------------------------------------------------------------------
 
 # Run through 'make paths': the flow's environment gives the corners.
@@ -10,7 +10,14 @@ foreach sdc $::env(PATHS_SDC) {
     read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed design is read with sign-off's slow-corner parasitics
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $::env(PATHS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # The unit of a pin: the instance path above the cell
 proc unit {pin} {
@@ -20,12 +27,37 @@ proc unit {pin} {
     return $name
 }
 
+# Cell delay runs from a cell's input to its output, wire delay from an
+# output to the next input.
+proc delay_split {path} {
+    set cell 0.0
+    set wire 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+            lassign $previous last_pin last_arrival
+            set step [expr {$arrival - $last_arrival}]
+            if {[get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $last_pin]]} {
+                set cell [expr {$cell + $step}]
+            } else {
+                set wire [expr {$wire + $step}]
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+    return [list $cell $wire]
+}
+
 set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 40}]
-puts [format "%8s %6s  %-40s %-40s %s" slack levels from_unit to_unit endpoint]
+puts [format "%8s %6s %6s %6s  %-32s %-32s %s -> %s" slack levels cell wire from_unit to_unit startpoint endpoint]
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
     set levels [expr {[llength [get_property $path points]] / 2}]
-    puts [format "%8.3f %6d  %-40s %-40s %s" $slack $levels [unit $start] [unit $end] [get_full_name $end]]
+    lassign [delay_split $path] cell wire
+    puts [format "%8.3f %6d %6.2f %6.2f  %-32s %-32s %s -> %s" $slack $levels $cell $wire [unit $start] [unit $end] \
+              [get_full_name $start] [get_full_name $end]]
 }

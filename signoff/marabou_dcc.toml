@@ -5,10 +5,16 @@
 include = "signoff/marabou_dcc.limits.toml"
 design  = "design.json"
 
+# The flow variant whose final database is judged: 'make signoff' reads the
+# ECO stage's (-D variant=eco); the ECO stage reads the base variant's
+# parasitics. Synthesis is the base variant's in both.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/marabou_dcc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/marabou_dcc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/marabou_dcc/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/marabou_dcc/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/marabou_dcc/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
