@@ -55,7 +55,7 @@ $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
 	@$(STAMP) $@ --files $< flow/cts.mk flow/cts.tcl
 
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
-	@$(STAMP) $@ --files $< flow/route.mk
+	@$(STAMP) $@ --files $< flow/route.mk flow/global_route_post.tcl
 
 $(STAMPS)/final.sha256: $(STAMPS)/route.sha256 FORCE
 	@$(STAMP) $@ --files $<

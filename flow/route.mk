@@ -11,3 +11,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Overflow was still falling after the stock 30 iterations (r19, r22).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
+# Antennas are repaired with a margin after the global route, so that the
+# detailed route's own rounds are a fallback; two of them at most, because
+# in r28 further rounds only rerouted the same net again.
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/global_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
