@@ -6,13 +6,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PATHS_ODB)
+
+# A routed design is read with sign-off's slow-corner parasitics, and its
+# port budgets count from the built tree, as in sign-off.
+set routed [expr {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""}]
+set ::clock_tree_built $routed
 foreach sdc $::env(PATHS_SDC) {
     read_sdc $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# A routed design is read with sign-off's slow-corner parasitics
-if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+if {$routed} {
     set_propagated_clock [all_clocks]
     read_spef -corner slow $::env(PATHS_SPEF)
 } else {
