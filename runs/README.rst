@@ -45,6 +45,10 @@ r27a  e08f5f7                    global route, failed   -0.651 m  \-        -0.9
 r27b  ac4e8e7                    global route, stopped  \-        \-        \-         1,504     \-   \-
 r27c  8624047 (g4)               clock tree, stopped    \-        \-        \-         \-        \-   \-
 r27d  9e28f86 (g5), 7b70358      detailed route         -1.01     -29.88    -0.138 m   0         0    \-
+r28   1260a6b                    GDS, full sign-off     -1.366    -23.39    -0.418     0         0    1,158,970
+r28e  392b069 ECO, r28 layout    ECO, partial sign-off  -0.923    -14.13    -0.092     \-        0    \-
+r29   c4f927d (g9) RTL trial     global route           -1.87     -38.40    \-         0         \-   \-
+r30   g10 flow trial, r28 place  global route, failed   +0.124 m  \-        \-         0         \-   \-
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -68,7 +72,14 @@ figures are the repair's own after global route, on its parasitics and
 with the flow's margins (0.15 ns setup, 0.10 ns hold), hold at the fast
 corner; its overflow is the first route's, before the repair's
 incremental route failed. r27b's is at the 30th iteration, where it was
-stopped. r27d's WNS and TNS are the global-route stage's closing report;
+stopped. r28's figures come from the sign-off command (setup at slow, hold at its
+worst corner, slow), and r28e's from its timing, antenna and routing
+checks only, hold at fast; r28e is the ECO stage run on r27d's routed
+database (branch g5), whose sign-off figures equal r28's. r29's are the
+global-route stage's closing report, and r30's the tree's repair with its
+0.15 ns margin; r30's global route stopped on GRT-0183 in the repair.
+Records: ``r28_routed_new_rtl.rst`` (r28, r28e, r30) and
+``r29_slot_copies.rst``. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna
