@@ -192,7 +192,7 @@ The findings at layout are listed below.
     while the runs arrive one a cycle.
 35  An MBIST start during a frame, with   serious   The MBIST no longer waits for a held        ``dcc_slope_ingress`` (``frontend_idle``),  mbist run (MBIST start in mid-frame with a
     a start of frame held for the same              beat. It runs once the flush has ended,     interface 6.3                               start of frame held for the same flush),
-    flush, never runs. The MBIST waits              and the held beat starts its frame after                                                not yet in a routed run
+    flush, never runs. The MBIST waits              and the held beat starts its frame after                                                also on r28's routed netlist
     for a front end with no held beat,              the run and the memory initialization.
     and the held beat waits for the
     MBIST, so ``slope_ready`` stays low
@@ -211,7 +211,7 @@ The findings at layout are listed below.
 37  With ``blob_ready`` high in only a    serious   CLOSE and commit events leave in the order  ``dcc_run_labeler`` (``close_ahead_q``),    stalls run (a drawn frame with
     few cycles of every thousand, the               in which they were queued. A count of the   specification 4.4                           ``blob_ready`` high one cycle in 300, which
     labeler's CLOSE queue can stay full             CLOSEs queued before the output register's                                              fails on the labeler of 023e047 at blob
-    from the commit of a flag row's last            event, taken when the event is loaded,                                                  beat 780), not yet in a routed run
+    from the commit of a flag row's last            event, taken when the event is loaded,                                                  beat 780), also on r28's routed netlist
     run until the sweep two rows later              replaces the one-bit hold of an offered
     closes that run's label. Every                  event.
     queued CLOSE went ahead of the event

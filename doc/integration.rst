@@ -11,14 +11,13 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r13. Its layout was made at
-commit b377954, its sign-off ran at c28107b and its views were written at
-7e1d3fb. They will be replaced by those of the final run, so each is kept
-in a table that names its source. The floorplan has changed since r13
-(5234ddc): the line-buffer column stands on the south edge, the slope pins
-stand within y = 564 to 828 um on the west edge, and the APB pins within
-x = 1,098 to 1,228 um on the south edge. The pin table of section 2
-is still r13's.
+The figures of this document come from run r28, the first full sign-off
+of the current RTL and floorplan. Its layout, sign-off and views were made
+by ``make signoff`` in a clean clone of commit 1260a6b, before the ECO
+stage became the last stage of that target. Where r28 gives no figure, the
+figure of the older run r13 is kept and named as r13's. The figures will
+be replaced by those of the release run r31, which includes the ECO stage,
+so each is kept in a table or sentence that names its source.
 
 The views are listed below.
 
@@ -46,8 +45,8 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so the physical netlist differs from the other by
-117,187 fill cells and 273 antenna diodes.
+tap, end or decap cells, so in the views of r28 the physical netlist
+differs from the other by 105,032 fill cells and 293 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -60,16 +59,17 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. On r13 it found 25 ports of
+the taps and the obstructions of section 7. On r28 it found 25 ports of
 302 bits and passed.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. Every signal pin touches the die edge and is 0.72 um
-deep and 0.20 um wide, on Metal3 on the west and east edges and on Metal2
-on the south edge. The north edge has no pin.
+lower left corner. The pins are those of the LEF of r28. Every signal pin
+touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
+the west and east edges and on Metal2 on the south edge. The north edge
+has no pin.
 
 The pins are listed below by edge, with the span of their centres along
 the edge (y on the west and east edges, x on the south edge). The place of
@@ -78,39 +78,40 @@ each bit is in the LEF.
 =============  ===  ====  ======  ======  =========  =========
 Port           Dir  Bits  Edge    Layer   From (um)  To (um)
 =============  ===  ====  ======  ======  =========  =========
-slope_data     in   128   west    Metal3  721.98     853.02
-slope_sof      in   1     west    Metal3  816.06     816.06
-slope_ready    out  1     west    Metal3  827.82     827.82
-slope_sol      in   1     west    Metal3  831.18     831.18
-slope_valid    in   1     west    Metal3  852.18     852.18
-blob_data      out  64    east    Metal3  620.34     679.14
-blob_valid     out  1     east    Metal3  633.78     633.78
-blob_ready     in   1     east    Metal3  634.62     634.62
-blob_last      out  1     east    Metal3  635.46     635.46
-apb_penable    in   1     south   Metal2  126.24     126.24
-apb_pwdata     in   32    south   Metal2  127.20     972.00
-apb_prdata     out  32    south   Metal2  770.40     999.84
-apb_paddr      in   12    south   Metal2  943.20     1005.60
-apb_pwrite     in   1     south   Metal2  944.16     944.16
-apb_pslverr    out  1     south   Metal2  972.96     972.96
-apb_psel       in   1     south   Metal2  973.92     973.92
-apb_presetn    in   1     south   Metal2  974.88     974.88
-apb_pready     out  1     south   Metal2  975.84     975.84
-apb_pclk       in   1     south   Metal2  994.08     994.08
+slope_data     in   128   west    Metal3  564.90     827.82
+slope_sol      in   1     west    Metal3  796.74     796.74
+slope_valid    in   1     west    Metal3  801.78     801.78
+slope_sof      in   1     west    Metal3  819.42     819.42
+slope_ready    out  1     west    Metal3  826.14     826.14
+blob_data      out  64    east    Metal3  612.78     679.14
+blob_valid     out  1     east    Metal3  628.74     628.74
+blob_ready     in   1     east    Metal3  629.58     629.58
+blob_last      out  1     east    Metal3  630.42     630.42
+apb_pwdata     in   32    south   Metal2  1098.72    1222.56
+apb_prdata     out  32    south   Metal2  1099.68    1226.40
+apb_penable    in   1     south   Metal2  1117.92    1117.92
+apb_paddr      in   12    south   Metal2  1174.56    1227.36
+apb_pwrite     in   1     south   Metal2  1175.52    1175.52
+apb_pslverr    out  1     south   Metal2  1190.88    1190.88
+apb_psel       in   1     south   Metal2  1191.84    1191.84
+apb_presetn    in   1     south   Metal2  1192.80    1192.80
+apb_pready     out  1     south   Metal2  1193.76    1193.76
+apb_pclk       in   1     south   Metal2  1212.96    1212.96
 pix_clk        in   1     south   Metal2  1238.88    1238.88
 pix_rst_n      in   1     south   Metal2  1277.28    1277.28
 scan_out       out  8     south   Metal2  1384.80    1710.24
 scan_in        in   8     south   Metal2  1385.76    1709.28
-scan_en        in   1     south   Metal2  1392.48    1392.48
-test_mode      in   1     south   Metal2  1476.96    1476.96
+test_mode      in   1     south   Metal2  1392.48    1392.48
+scan_en        in   1     south   Metal2  1395.36    1395.36
 =============  ===  ====  ======  ======  =========  =========
 
-``apb_penable`` and ``apb_pwdata[31:27]`` are not read by the block and
-stand apart at x = 126.24 to 131.04 um. The APB transfer and the part
-that ``apb_penable`` plays in it are given in *Marabou-DCC Interface*,
-section 2. Every input pin carries the gate area of the cells it drives,
-and every output pin the diffusion area of its driver, so that the chip's
-antenna check sees the block's side of each net.
+``apb_penable`` and ``apb_pwdata[31:27]`` are not read by the block. They
+stand among the other APB pins, ``apb_penable`` at x = 1,117.92 um and
+``apb_pwdata[31:27]`` at x = 1,119.84 to 1,123.68 um. The APB transfer and
+the part that ``apb_penable`` plays in it are given in *Marabou-DCC
+Interface*, section 2. Every input pin carries the gate area of the cells
+it drives, and every output pin the diffusion area of its driver, so that
+the chip's antenna check sees the block's side of each net.
 
 3 Timing
 ========
@@ -131,17 +132,19 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    3.406         2.518                   3.924
-pix_clk   typ     2.174         1.629                   2.511
-pix_clk   fast    1.497         1.121                   1.708
-apb_pclk  slow    0.989         0.738                   0.901
-apb_pclk  typ     0.634         0.481                   0.587
-apb_pclk  fast    0.426         0.333                   0.405
+pix_clk   slow    3.844         2.642                   4.569
+pix_clk   typ     2.437         1.675                   2.859
+pix_clk   fast    1.665         1.131                   1.894
+apb_pclk  slow    1.012         0.732                   0.889
+apb_pclk  typ     0.646         0.476                   0.580
+apb_pclk  fast    0.431         0.327                   0.398
 ========  ======  ============  ======================  ======================
 
-The means are those of the r13 sign-off at c28107b, and the register
-spans those of the r13 models at 7e1d3fb. The specification's limit of
-3.0 ns at the slow corner is not met yet (section 9).
+The means are those of the r28 sign-off, and the register spans those of
+the r28 models. The specification's limit of 3.0 ns at the slow corner is
+not met yet (section 9). At the slow corner of the r28 sign-off, the
+registers at the ports stand within 0.425 ns of the mean for ``pix_clk``
+(limit 0.5 ns) and within 0.055 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
 ----------------
@@ -181,9 +184,10 @@ is held in each mode.
 Each model is written in an OpenROAD session of its own corner from the
 functional mode's SDC, so that a model never takes another corner's
 delays. Its inputs have no driver, because ``write_timing_model`` counts
-a driving cell into every arc and the top adds its own. On r13, with the
-SDC's drivers, the typical model's insertion delay read 0.13 ns longer and
-its clock-to-output 0.15 ns later. A model holds no port delay, load or
+a driving cell into every arc and the top adds its own. With the SDC's
+drivers, the typical model's insertion delay read 0.13 ns longer and its
+clock-to-output 0.15 ns later. These two figures are r13's, because r28
+gives no such comparison. A model holds no port delay, load or
 derate. The scan ports have no arc in it, since the functional mode holds
 ``scan_en`` at 0.
 
@@ -206,16 +210,17 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 1.398             0.056         H = 1.154             0.393
-slope_ready  C = 4.496             3.770         C = 1.933             0.386
-blob_ready   S = -0.013            0.617         H = 1.107             0.440
-blob out     C = 4.984             2.432         C = 1.653             0.106
-APB in       S = 4.543             5.218         H = 0.202             0.274
-APB out      C = 1.953             9.786         C = 0.559             0.083
+slope in     S = 0.763             0.253         H = 1.322             0.393
+slope_ready  C = 5.326             3.378         C = 2.204             0.489
+blob_ready   S = -0.731            0.897         H = 1.215             0.500
+blob out     C = 4.849             3.005         C = 1.742             0.027
+APB in       S = 5.300             4.438         H = 0.229             0.252
+APB out      C = 1.698             10.064        C = 0.549             0.068
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r13 models at 7e1d3fb
-(``marabou_dcc_summary.txt``), which also lists them port by port.
+The arcs are those of the r28 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r28 means of
+section 3.1.
 
 4 Resets
 ========
@@ -275,38 +280,42 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 7,747 flip-flops are scan flip-flops in eight chains. The chains shift
-at 25 MHz (40 ns) on both clocks, and the tester has 40% of the period for
-``scan_in`` and for ``scan_out``. Each ``scan_out`` is the last flip-flop
-of its chain ANDed with ``scan_en``, so it is 0 in operation.
+All 8,616 flip-flops of r28 are scan flip-flops in eight chains. The
+chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
+the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
+last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
+operation.
 
-The chains are listed below.
+The chains of r28 are listed below.
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
 =====  ========  ===========  ============  ======
 0      apb_pclk  scan_in[0]   scan_out[0]   214
-1      pix_clk   scan_in[1]   scan_out[1]   1,076
-2      pix_clk   scan_in[2]   scan_out[2]   1,076
-3      pix_clk   scan_in[3]   scan_out[3]   1,076
-4      pix_clk   scan_in[4]   scan_out[4]   1,076
-5      pix_clk   scan_in[5]   scan_out[5]   1,076
-6      pix_clk   scan_in[6]   scan_out[6]   1,076
-7      pix_clk   scan_in[7]   scan_out[7]   1,077
+1      pix_clk   scan_in[1]   scan_out[1]   1,200
+2      pix_clk   scan_in[2]   scan_out[2]   1,200
+3      pix_clk   scan_in[3]   scan_out[3]   1,200
+4      pix_clk   scan_in[4]   scan_out[4]   1,201
+5      pix_clk   scan_in[5]   scan_out[5]   1,200
+6      pix_clk   scan_in[6]   scan_out[6]   1,200
+7      pix_clk   scan_in[7]   scan_out[7]   1,201
 =====  ========  ===========  ============  ======
 
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,077 cycles, 43.1 us. The chains of r13 passed the own
-shift simulation of the final netlist.
+chain takes 1,201 cycles, 48.0 us. The chains of r28 passed the own shift
+simulation of the final netlist, which shifted each ``pix_clk`` chain for
+2,418 cycles.
 
 6 Memory BIST
 =============
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
-section 5.5) and is run through the ``MBIST`` register at 0x030. A run
-takes about 10,300 ``pix_clk`` cycles (88 us) and is followed by the
+section 5.5) and is run through the ``MBIST`` register at 0x030. On the
+final netlist of r28 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+the start write to the ``DONE`` read, and each fault injected into a macro
+was reported in that macro's ``FAIL`` bit. The run is followed by the
 memory initialization of 512 cycles, during which ``slope_ready`` stays
 low.
 
@@ -323,10 +332,9 @@ The chip runs it in this order:
 
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
-initialization are over (*Marabou-DCC Interface*, section 6.3). The views
-of r13 predate this order. Their netlist stops in that case until a pixel
-reset, so step 1 must not be left out with them. The results are kept
-until the next start or a pixel reset.
+initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
+of r28 holds this order. The results are kept until the next start or a
+pixel reset.
 
 7 Floorplan and supply
 ======================
@@ -356,84 +364,123 @@ follow-pins and Metal5 straps over the macros' supply pins
 edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
 and the LEF has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents at the full-load workload
-of section 8.
+The taps are listed below with their currents on r28 at the full-load
+workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    10.43
-VDD   north  880.56      1,924.90    10.32
-VDD   north  1,467.60    1,924.90    10.50
-VDD   south  419.36      10.46       15.01
-VDD   south  1,258.08    10.46       17.47
-VDD   south  2,096.80    10.46       14.59
-VSS   north  293.52      1,914.90    9.81
-VSS   north  880.56      1,914.90    10.92
-VSS   north  1,467.60    1,914.90    10.09
-VSS   south  419.36      20.46       15.57
-VSS   south  1,258.08    20.46       17.43
-VSS   south  2,096.80    20.46       14.50
+VDD   north  293.52      1,924.90    9.86
+VDD   north  880.56      1,924.90    10.08
+VDD   north  1,467.60    1,924.90    10.68
+VDD   south  419.36      10.46       17.48
+VDD   south  1,258.08    10.46       19.68
+VDD   south  2,096.80    10.46       16.91
+VSS   north  293.52      1,914.90    9.20
+VSS   north  880.56      1,914.90    10.61
+VSS   north  1,467.60    1,914.90    10.25
+VSS   south  419.36      20.46       18.46
+VSS   south  1,258.08    20.46       19.50
+VSS   south  2,096.80    20.46       16.67
 ====  =====  ==========  ==========  ============
 
-Each rail takes 78.3 mA in all. The currents are those of the grid
-segments at each tap in the static IR analysis of the r13 sign-off
-(c28107b), where each tap feeds the nearest node of the ring.
+Each rail takes 84.7 mA in all. The currents come from the own static IR
+analysis of r28 by workload, in which each tap feeds the nearest node of
+the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
-rail at 1.25 times full-load power, which is 1.6% at full load, counted
-from the taps. The chip's grid must hold the taps within the rest of the
-chip's budget. The drop measured at full load is given below.
+rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
+load, counted from the taps. The chip's grid must hold the taps within
+the rest of the chip's budget. The drops measured on r28 by the own IR
+analysis are given below for each workload of section 8, with the drop
+that 1.25 times the power would give.
 
-====  ===============  ===============  ========
-Net   Worst drop       Limit            Run
-====  ===============  ===============  ========
-VDD   0.43% (5.1 mV)   1.6% (19.2 mV)   r13
-VSS   0.40% (4.9 mV)   1.6% (19.2 mV)   r13
-====  ===============  ===============  ========
+==========  ====  ===============  ================
+Workload    Net   Worst drop       At 1.25 times
+==========  ====  ===============  ================
+Full load   VDD   0.43% (5.15 mV)  0.54%
+Full load   VSS   0.41% (4.88 mV)  0.51%
+Half width  VDD   0.24% (2.91 mV)  0.30%
+Half width  VSS   0.23% (2.76 mV)  0.29%
+Idle        VDD   0.08% (0.99 mV)  0.10%
+Idle        VSS   0.07% (0.90 mV)  0.09%
+==========  ====  ===============  ================
+
+The sign-off's own IR check on r28, over its window of the full load,
+found 0.42% (5.02 mV) on ``VDD`` and 0.40% (4.75 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload.
+with its parasitics, is given below for each workload of r28.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    96.22       85.09       11.13
-Half width (the same frame, region of       51.73       49.57       2.16
+Full load (dense-dent frame, both lanes)    101.606     90.473      11.134
+Half width (the same frame, region of       55.206      53.045      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      9.40        9.40        0.004
+Idle (configuration written, no frame)      10.688      10.684      0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r13. The sign-off's
-power check gives 93.98 mW for the full load over its own window, of which
-10.81 mW is in the SRAMs and 44.00 mW in the clock network. Leakage is
-0.02 mW.
+These figures come from the own power-ratio script on r28. The
+standard-cell power of the idle run is 11.8% of the full load's and that
+of the half-width run 58.6%. In every run each SRAM was enabled only with
+an access, and 8,526 of the 8,616 flip-flops (99.0%) stand behind clock
+gates. The sign-off's power check on r28 gives 99.10 mW for the full load
+over its own window, of which 10.80 mW is in the SRAMs and 46.87 mW in
+the clock network. Leakage is 0.02 mW.
 
 9 Open items
 ============
 
-The block is not signed off. The items open at r13 are listed below with
-their effect on the chip. The line time, insertion delay, slack, clock-pin
-slew and electrical items stand on the sign-off's pending list.
+The block is not signed off. The sign-off of r28 ended in a fail, with 25
+checks passed, the antenna and record checks failed, and the slack, clock
+and electrical checks open. DRC and LVS were clean. The items open at r28
+are listed below with their effect on the chip. All but the antenna item
+stand on the sign-off's pending list.
 
 ==================================  =========================================  ==========================================
-Item                                State at r13                               Effect on the chip
+Item                                State at r28                               Effect on the chip
 ==================================  =========================================  ==========================================
-Line time at the run-density        1,026 cycles a line against 1,024, and     On such frames ``slope_ready`` paces
-bound                               1,055 on a row of 39 merging runs          lines slightly slower than 1,024 cycles.
-Clock insertion delay               4.217 ns against 3.0 ns at the slow        The chip balances to the figures of
+Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
+bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
+                                    1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
+                                    runs that none of them touches (line-time  Specification*, section 4.5.
+                                    probe on the RTL of 78539fe)
+Clock insertion delay               4.869 ns against 3.0 ns at the slow        The chip balances to the figures of
                                     corner (own script, with derates)          section 3.1, which will change.
-Crossings                           The APB register file's two clock gates    No effect at the ports is known. The
-                                    are forced open by the pixel reset         sign-off's crossing check stays open
-                                    instead of the APB reset                   until the RTL is mended.
-Slack                               Setup -1.224 ns at slow (71 endpoints),    The block does not yet meet 117.5 MHz at
-                                    hold -0.137 ns at fast (68 endpoints)      the slow corner. The models of section
-                                                                               3.3 will change.
-Clock-pin slew                      602 ps at typical on 208 of 7,747 pins,    None at the ports.
+Slack                               Setup -1.366 ns at slow (57 endpoints),    The block does not yet meet 117.5 MHz at
+                                    hold -0.418 ns at slow (64 endpoints)      the slow corner. The models of section
+                                    and -0.172 ns at fast (87 endpoints)       3.3 will change.
+Clock-pin slew                      520 ps at typical on 135 of 8,616 pins,    None at the ports.
                                     limit 150 ps
-Slew, capacitance, fanout           738, 15 and 21 pins over at slow           None at the ports.
+Slew, capacitance, fanout           403, 12 and 16 pins over at slow           None at the ports.
+Antenna                             One scan net inside the block over the     None at the ports.
+                                    rule, Metal2 ratio 261 against 200
+Sign-off record                     Still holds the figures of r13             None. The release run's figures are to
+                                                                               be recorded in their place.
 ==================================  =========================================  ==========================================
+
+The crossing item of r13 is closed. In the current RTL the clock gates of
+the APB register file are opened by the APB reset, and the sign-off's
+crossing check passed on r28.
+
+The ECO stage, which is now the last stage of ``make signoff`` and was not
+part of r28, was run on the same layout. Its effect is given below. DRC,
+LVS and the other checks were not run on its result, and the figures of
+the release run r31, which includes the stage, are not yet available.
+
+==============================  ==============================
+Check                           After the ECO stage
+==============================  ==============================
+Setup at slow                   -0.923 ns, 50 endpoints
+Hold at slow                    -0.055 ns, 3 endpoints
+Hold at fast                    -0.092 ns, 3 endpoints
+Clock-pin slew at typical       158 ps on 4 pins
+Slew, capacitance, fanout       401, 11 and 16 pins over
+at slow
+Antenna                         clean
+==============================  ==============================
