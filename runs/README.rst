@@ -49,6 +49,7 @@ r28   1260a6b                    GDS, full sign-off     -1.366    -23.39    -0.4
 r28e  392b069 ECO, r28 layout    ECO, partial sign-off  -0.923    -14.13    -0.092     \-        0    \-
 r29   c4f927d (g9) RTL trial     global route           -1.87     -38.40    \-         0         \-   \-
 r30   g10 flow trial, r28 place  global route, failed   +0.124 m  \-        \-         0         \-   \-
+r31   e35a45a, clone at 2193c08  GDS, ECO, sign-off     -0.855    -14.75    -0.092     0         0    1,165,877
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -78,8 +79,10 @@ checks only, hold at fast; r28e is the ECO stage run on r27d's routed
 database (branch g5), whose sign-off figures equal r28's. r29's are the
 global-route stage's closing report, and r30's the tree's repair with its
 0.15 ns margin; r30's global route stopped on GRT-0183 in the repair.
-Records: ``r28_routed_new_rtl.rst`` (r28, r28e, r30) and
-``r29_slot_copies.rst``. r27d's WNS and TNS are the global-route stage's closing report;
+r31 is release 1.0, ``make signoff`` with the ECO stage, its figures
+the sign-off command's on the ECO variant (hold at fast). Records:
+``r28_routed_new_rtl.rst`` (r28, r28e, r30), ``r29_slot_copies.rst`` and
+``r31_release.rst``. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna
