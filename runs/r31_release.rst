@@ -49,8 +49,10 @@ Record                             7 figures off         7 figures off
 =================================  ====================  ====================
 
 The record check compares with r13's figures in ``runs/signoff.csv``. A
-second sign-off run of the same database with ``--record`` wrote r31's
-figures there after the release run.
+second sign-off run of the same database with ``--record`` then wrote
+r31's 15 figures there. It gave the same checks and figures, and failed
+only on the pending row for the record, under which nothing failed any
+more; the row was removed.
 
 3 Worst endpoints
 =================
