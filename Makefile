@@ -268,10 +268,12 @@ clean-flow:
 	       $(STAMPS) $(FLOORPLAN_DIR)
 
 # Worst setup paths at the slow corner in func mode, by unit
+PATHS_SDC := $(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc
+
 paths: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	    PATHS_ODB=$(RESULTS)/3_place.odb \
-	    PATHS_SDC="$(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc"
+	    PATHS_SDC="$(PATHS_SDC)"
 
 # The ten worst setup endpoints of the final database, on the parasitics of
 # the last sign-off run, with cell and wire delay
@@ -279,7 +281,7 @@ paths-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_final \
 	    PATHS_ODB=$(FINAL)/6_final.odb PATHS_COUNT=10 \
 	    PATHS_SPEF=$(CURDIR)/build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef \
-	    PATHS_SDC="$(CURDIR)/constraints/marabou_dcc_func.sdc $(CURDIR)/constraints/scan_ports.sdc"
+	    PATHS_SDC="$(PATHS_SDC)"
 
 # The check must reject a placed design with a turned macro and a pin moved north.
 check-floorplan-faults: place

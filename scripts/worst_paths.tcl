@@ -22,33 +22,41 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# The instance of a pin is its name up to the last '/'. A port has none and
+# stands for itself, since get_cells of a port gives the cell it drives.
+proc instance_of {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    return [expr {$slash >= 0 ? [string range $name 0 [expr {$slash - 1}]] : $name}]
+}
+
 # The unit of a pin: the instance path above the cell
 proc unit {pin} {
-    set name [get_full_name [get_cells -of_objects $pin]]
+    set name [instance_of $pin]
     regsub {\.[^.]*$} $name {} name
     regsub {\[.*$} $name {} name
     return $name
 }
 
 # Cell delay runs from a cell's input to its output, wire delay from an
-# output to the next input.
+# output or a port to the next input.
 proc delay_split {path} {
     set cell 0.0
     set wire 0.0
     set previous ""
     foreach point [get_property $path points] {
-        set pin [get_property $point pin]
+        set instance [instance_of [get_property $point pin]]
         set arrival [get_property $point arrival]
         if {$previous ne ""} {
-            lassign $previous last_pin last_arrival
+            lassign $previous last_instance last_arrival
             set step [expr {$arrival - $last_arrival}]
-            if {[get_full_name [get_cells -of_objects $pin]] eq [get_full_name [get_cells -of_objects $last_pin]]} {
+            if {$instance eq $last_instance} {
                 set cell [expr {$cell + $step}]
             } else {
                 set wire [expr {$wire + $step}]
             }
         }
-        set previous [list $pin $arrival]
+        set previous [list $instance $arrival]
     }
     return [list $cell $wire]
 }
