@@ -205,7 +205,7 @@ ci: function ci-flow early
 # the verdict, and any failure fails.
 signoff: eco
 	status=0; signoff run signoff/$(DESIGN).toml -D variant=eco || status=$$?; \
-	    $(MAKE) own-checks || status=1; $(MAKE) views || status=1; exit $$status
+	    $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # Own checks of the final netlist
