@@ -50,6 +50,13 @@ r28e  392b069 ECO, r28 layout    ECO, partial sign-off  -0.923    -14.13    -0.0
 r29   c4f927d (g9) RTL trial     global route           -1.87     -38.40    \-         0         \-   \-
 r30   g10 flow trial, r28 place  global route, failed   +0.124 m  \-        \-         0         \-   \-
 r31   e35a45a, clone at 2193c08  GDS, ECO, sign-off     -0.855    -14.75    -0.092     0         0    1,165,877
+r32   3033999 flow, r31 place    placement trials       -0.72     -3.02     \-         \-        \-   \-
+r33   605623d                    global route, failed   \-        \-        \-         26        \-   \-
+r33b  9555763 (c2)               global route, failed   \-        \-        \-         7         \-   \-
+r34   d43df27                    global route, failed   \-        \-        \-         2         \-   \-
+r34b  f00271c (c2)               global route, failed   \-        \-        \-         7         \-   \-
+r35   c40d8a1                    global route, failed   -0.199 m  \-        -0.348 m   0, 1      \-   \-
+r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.346     0         0    \-
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -82,7 +89,15 @@ global-route stage's closing report, and r30's the tree's repair with its
 r31 is release 1.0, ``make signoff`` with the ECO stage, its figures
 the sign-off command's on the ECO variant (hold at fast). Records:
 ``r28_routed_new_rtl.rst`` (r28, r28e, r30), ``r29_slot_copies.rst`` and
-``r31_release.rst``. r27d's WNS and TNS are the global-route stage's closing report;
+``r31_release.rst``. r32 holds trials of the fanout trees on r31's
+global placement, its figures at placement with ideal clocks
+(``r32_fanout_trees.rst``). r33 to r36 are ``make signoff`` in clean
+clones advanced commit by commit (``r33_r36_trees_and_gates.rst``); r35's
+"m" figures are the global-route stage's repair with its margins, and its
+overflow is 0 after the first route and 1 after the incremental route
+that followed hold repair. r36's figures come from the sign-off command on
+its routed database without the ECO stage, whose detailed route stopped on
+DRT-0352; its DRC is the detailed router's count. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna
