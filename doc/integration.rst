@@ -11,13 +11,14 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r28, the first full sign-off
-of the current RTL and floorplan. Its layout, sign-off and views were made
-by ``make signoff`` in a clean clone of commit 1260a6b, before the ECO
-stage became the last stage of that target. Where r28 gives no figure, the
-figure of the older run r13 is kept and named as r13's. The figures will
-be replaced by those of the release run r31, which includes the ECO stage,
-so each is kept in a table or sentence that names its source.
+The figures of this document come from run r31, which is release 1.0. Its
+layout, sign-off and views were made by ``make signoff`` in a clean clone
+of commit e35a45a, with the ECO stage as the last stage of the layout. The
+clone was advanced to 2193c08 during the run by commits that change no
+input of a flow stage, and the views were written from the ECO stage's
+routed database. Where r31 gives no figure, the figure of an older run is
+kept and named as that run's. The older runs are r28, the first full
+sign-off of the current RTL and floorplan, which had no ECO stage, and r13.
 
 The views are listed below.
 
@@ -45,8 +46,8 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so in the views of r28 the physical netlist
-differs from the other by 105,032 fill cells and 293 antenna diodes.
+tap, end or decap cells, so in the views of r31 the physical netlist
+differs from the other by 104,589 fill cells and 296 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -59,14 +60,14 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. On r28 it found 25 ports of
-302 bits and passed.
+the taps and the obstructions of section 7. It passed on r31, whose LEF
+holds 25 signal ports of 302 bits.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. The pins are those of the LEF of r28. Every signal pin
+lower left corner. The pins are those of the LEF of r31. Every signal pin
 touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The north edge
 has no pin.
@@ -132,18 +133,18 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    3.844         2.642                   4.569
-pix_clk   typ     2.437         1.675                   2.859
-pix_clk   fast    1.665         1.131                   1.894
+pix_clk   slow    3.845         2.645                   4.843
+pix_clk   typ     2.439         1.677                   3.056
+pix_clk   fast    1.667         1.132                   2.041
 apb_pclk  slow    1.012         0.732                   0.889
 apb_pclk  typ     0.646         0.476                   0.580
 apb_pclk  fast    0.431         0.327                   0.398
 ========  ======  ============  ======================  ======================
 
-The means are those of the r28 sign-off, and the register spans those of
-the r28 models. The specification's limit of 3.0 ns at the slow corner is
-not met yet (section 9). At the slow corner of the r28 sign-off, the
-registers at the ports stand within 0.425 ns of the mean for ``pix_clk``
+The means are those of the r31 sign-off, and the register spans those of
+the r31 models. The specification's limit of 3.0 ns at the slow corner is
+not met yet (section 9). At the slow corner of the r31 sign-off, the
+registers at the ports stand within 0.423 ns of the mean for ``pix_clk``
 (limit 0.5 ns) and within 0.055 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
@@ -186,10 +187,10 @@ functional mode's SDC, so that a model never takes another corner's
 delays. Its inputs have no driver, because ``write_timing_model`` counts
 a driving cell into every arc and the top adds its own. With the SDC's
 drivers, the typical model's insertion delay read 0.13 ns longer and its
-clock-to-output 0.15 ns later. These two figures are r13's, because r28
-gives no such comparison. A model holds no port delay, load or
-derate. The scan ports have no arc in it, since the functional mode holds
-``scan_en`` at 0.
+clock-to-output 0.15 ns later. These two figures are r13's, because
+neither r28 nor r31 gives such a comparison. A model holds no port delay,
+load or derate. The scan ports have no arc in it, since the functional
+mode holds ``scan_en`` at 0.
 
 Every arc counts from the block's clock pin and includes the insertion
 delay. A setup arc S and a hold arc H at an input, and a clock-to-output
@@ -210,16 +211,16 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 0.763             0.253         H = 1.322             0.393
-slope_ready  C = 5.326             3.378         C = 2.204             0.489
-blob_ready   S = -0.731            0.897         H = 1.215             0.500
-blob out     C = 4.849             3.005         C = 1.742             0.027
-APB in       S = 5.300             4.438         H = 0.229             0.252
+slope in     S = 0.768             0.247         H = 1.301             0.416
+slope_ready  C = 5.338             3.367         C = 2.207             0.490
+blob_ready   S = -0.748            0.913         H = 1.227             0.490
+blob out     C = 4.856             2.999         C = 1.743             0.026
+APB in       S = 5.302             4.436         H = 0.229             0.252
 APB out      C = 1.698             10.064        C = 0.549             0.068
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r28 models (``marabou_dcc_summary.txt``), which
-also lists them port by port, and the margins use the r28 means of
+The arcs are those of the r31 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r31 means of
 section 3.1.
 
 4 Resets
@@ -280,13 +281,13 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 8,616 flip-flops of r28 are scan flip-flops in eight chains. The
+All 8,616 flip-flops of r31 are scan flip-flops in eight chains. The
 chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
 the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
 last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
 operation.
 
-The chains of r28 are listed below.
+The chains of r31 are listed below.
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
@@ -304,7 +305,7 @@ Chain  Clock     Input        Output        Length
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,201 cycles, 48.0 us. The chains of r28 passed the own shift
+chain takes 1,201 cycles, 48.0 us. The chains of r31 passed the own shift
 simulation of the final netlist, which shifted each ``pix_clk`` chain for
 2,418 cycles.
 
@@ -313,7 +314,7 @@ simulation of the final netlist, which shifted each ``pix_clk`` chain for
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
 section 5.5) and is run through the ``MBIST`` register at 0x030. On the
-final netlist of r28 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+final netlist of r31 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
 the start write to the ``DONE`` read, and each fault injected into a macro
 was reported in that macro's ``FAIL`` bit. The run is followed by the
 memory initialization of 512 cycles, during which ``slope_ready`` stays
@@ -333,7 +334,7 @@ The chip runs it in this order:
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
 initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
-of r28 holds this order. The results are kept until the next start or a
+of r31 holds this order. The results are kept until the next start or a
 pixel reset.
 
 7 Floorplan and supply
@@ -364,123 +365,130 @@ follow-pins and Metal5 straps over the macros' supply pins
 edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
 and the LEF has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents on r28 at the full-load
+The taps are listed below with their currents on r31 at the full-load
 workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    9.86
-VDD   north  880.56      1,924.90    10.08
-VDD   north  1,467.60    1,924.90    10.68
-VDD   south  419.36      10.46       17.48
-VDD   south  1,258.08    10.46       19.68
-VDD   south  2,096.80    10.46       16.91
-VSS   north  293.52      1,914.90    9.20
-VSS   north  880.56      1,914.90    10.61
-VSS   north  1,467.60    1,914.90    10.25
-VSS   south  419.36      20.46       18.46
-VSS   south  1,258.08    20.46       19.50
-VSS   south  2,096.80    20.46       16.67
+VDD   north  293.52      1,924.90    9.97
+VDD   north  880.56      1,924.90    10.17
+VDD   north  1,467.60    1,924.90    10.76
+VDD   south  419.36      10.46       17.66
+VDD   south  1,258.08    10.46       19.79
+VDD   south  2,096.80    10.46       17.00
+VSS   north  293.52      1,914.90    9.30
+VSS   north  880.56      1,914.90    10.71
+VSS   north  1,467.60    1,914.90    10.33
+VSS   south  419.36      20.46       18.65
+VSS   south  1,258.08    20.46       19.62
+VSS   south  2,096.80    20.46       16.76
 ====  =====  ==========  ==========  ============
 
-Each rail takes 84.7 mA in all. The currents come from the own static IR
-analysis of r28 by workload, in which each tap feeds the nearest node of
+Each rail takes 85.4 mA in all. The currents come from the own static IR
+analysis of r31 by workload, in which each tap feeds the nearest node of
 the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
 rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
 load, counted from the taps. The chip's grid must hold the taps within
-the rest of the chip's budget. The drops measured on r28 by the own IR
+the rest of the chip's budget. The drops measured on r31 by the own IR
 analysis are given below for each workload of section 8, with the drop
 that 1.25 times the power would give.
 
 ==========  ====  ===============  ================
 Workload    Net   Worst drop       At 1.25 times
 ==========  ====  ===============  ================
-Full load   VDD   0.43% (5.15 mV)  0.54%
-Full load   VSS   0.41% (4.88 mV)  0.51%
-Half width  VDD   0.24% (2.91 mV)  0.30%
-Half width  VSS   0.23% (2.76 mV)  0.29%
+Full load   VDD   0.43% (5.19 mV)  0.54%
+Full load   VSS   0.41% (4.89 mV)  0.51%
+Half width  VDD   0.24% (2.93 mV)  0.30%
+Half width  VSS   0.23% (2.77 mV)  0.29%
 Idle        VDD   0.08% (0.99 mV)  0.10%
 Idle        VSS   0.07% (0.90 mV)  0.09%
 ==========  ====  ===============  ================
 
-The sign-off's own IR check on r28, over its window of the full load,
-found 0.42% (5.02 mV) on ``VDD`` and 0.40% (4.75 mV) on ``VSS``.
+The sign-off's own IR check on r31, over its window of the full load,
+found 0.42% (5.07 mV) on ``VDD`` and 0.40% (4.77 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload of r28.
+with its parasitics, is given below for each workload of r31.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    101.606     90.473      11.134
-Half width (the same frame, region of       55.206      53.045      2.161
+Full load (dense-dent frame, both lanes)    102.418     91.284      11.134
+Half width (the same frame, region of       55.614      53.453      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      10.688      10.684      0.004
+Idle (configuration written, no frame)      10.691      10.687      0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r28. The
-standard-cell power of the idle run is 11.8% of the full load's and that
+These figures come from the own power-ratio script on r31. The
+standard-cell power of the idle run is 11.7% of the full load's and that
 of the half-width run 58.6%. In every run each SRAM was enabled only with
 an access, and 8,526 of the 8,616 flip-flops (99.0%) stand behind clock
-gates. The sign-off's power check on r28 gives 99.10 mW for the full load
-over its own window, of which 10.80 mW is in the SRAMs and 46.87 mW in
+gates. The sign-off's power check on r31 gives 99.91 mW for the full load
+over its own window, of which 10.80 mW is in the SRAMs and 47.40 mW in
 the clock network. Leakage is 0.02 mW.
 
 9 Open items
 ============
 
-The block is not signed off. The sign-off of r28 ended in a fail, with 25
-checks passed, the antenna and record checks failed, and the slack, clock
-and electrical checks open. DRC and LVS were clean. The items open at r28
-are listed below with their effect on the chip. All but the antenna item
-stand on the sign-off's pending list.
+The block is not signed off. The sign-off of r31 ended open, with 26
+checks passed and the slack, clock, electrical and record checks open,
+each failing only on its rows of the sign-off's pending list. Antenna,
+DRC and LVS were clean. A second sign-off run of the same database then
+wrote r31's figures to the sign-off record in place of r13's, and the
+record's row left the pending list. The items open at r28 are listed
+below with their state at r31 and their effect on the chip. Those still
+open stand on the sign-off's pending list.
 
 ==================================  =========================================  ==========================================
-Item                                State at r28                               Effect on the chip
+Item                                State at r31                               Effect on the chip
 ==================================  =========================================  ==========================================
 Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
 bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
                                     1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
                                     runs that none of them touches (line-time  Specification*, section 4.5.
                                     probe on the RTL of 78539fe)
-Clock insertion delay               4.869 ns against 3.0 ns at the slow        The chip balances to the figures of
+Clock insertion delay               5.139 ns against 3.0 ns at the slow        The chip balances to the figures of
                                     corner (own script, with derates)          section 3.1, which will change.
-Slack                               Setup -1.366 ns at slow (57 endpoints),    The block does not yet meet 117.5 MHz at
-                                    hold -0.418 ns at slow (64 endpoints)      the slow corner. The models of section
-                                    and -0.172 ns at fast (87 endpoints)       3.3 will change.
-Clock-pin slew                      520 ps at typical on 135 of 8,616 pins,    None at the ports.
+Slack                               Setup -0.855 ns at slow (52 endpoints),    The block does not yet meet 117.5 MHz at
+                                    hold -0.071 ns at slow (3 endpoints)       the slow corner. The models of section
+                                    and -0.092 ns at fast (5 endpoints)        3.3 will change.
+Clock-pin slew                      158 ps at typical on 4 of 8,616 pins,      None at the ports.
                                     limit 150 ps
 Slew, capacitance, fanout           403, 12 and 16 pins over at slow           None at the ports.
-Antenna                             One scan net inside the block over the     None at the ports.
-                                    rule, Metal2 ratio 261 against 200
-Sign-off record                     Still holds the figures of r13             None. The release run's figures are to
-                                                                               be recorded in their place.
+Antenna                             Closed. No net breaks an antenna rule.     None.
+Sign-off record                     Closed. The record holds the figures of    None.
+                                    r31 in place of those of r13.
 ==================================  =========================================  ==========================================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, and the sign-off's
-crossing check passed on r28.
+crossing check passed on r31.
 
-The ECO stage, which is now the last stage of ``make signoff`` and was not
-part of r28, was run on the same layout. Its effect is given below. DRC,
-LVS and the other checks were not run on its result, and the figures of
-the release run r31, which includes the stage, are not yet available.
+The ECO stage, now the last stage of ``make signoff``, was not part of
+r28. Synthesis, placement and the clock tree of r31 equalled those of
+r28, so the stage's effect shows in the figures of r28 given below,
+against those of r31 in the table above and in sections 3.1 and 8. The
+stage's clock leaf buffers raised the insertion delay while they cut the
+clock-pin slew.
 
-==============================  ==============================
-Check                           After the ECO stage
-==============================  ==============================
-Setup at slow                   -0.923 ns, 50 endpoints
-Hold at slow                    -0.055 ns, 3 endpoints
-Hold at fast                    -0.092 ns, 3 endpoints
-Clock-pin slew at typical       158 ps on 4 pins
-Slew, capacitance, fanout       401, 11 and 16 pins over
-at slow
-Antenna                         clean
-==============================  ==============================
+==================================  ==============================
+Check                               r28, without the ECO stage
+==================================  ==============================
+Setup at slow                       -1.366 ns, 57 endpoints
+Hold at slow                        -0.418 ns, 64 endpoints
+Hold at fast                        -0.172 ns, 87 endpoints
+Clock-pin slew at typical           520 ps on 135 pins
+Slew, capacitance, fanout at slow   403, 12 and 16 pins over
+Antenna                             one scan net, Metal2 ratio 261
+                                    against 200
+Port-register skew, ``pix_clk``     0.425 ns
+Clock insertion delay at slow       4.869 ns
+Power at typical (sign-off)         99.10 mW
+==================================  ==============================
