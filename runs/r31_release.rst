@@ -92,6 +92,16 @@ read 60.5% with macros, which has no limit. The insertion
 check failed at 5.139 ns against 3.0 ns; the ECO stage's leaf buffers add
 0.22 ns to the latest branch (``u_line_buffer.u_row1_hi.rdata[45]``).
 ``make own-checks`` stopped there, so the power-fault cases did not run.
+They were run afterwards on the same ECO database
+(``tests/cases/power_faults/run.sh`` with r31's ECO results and placed
+database), and all six broken inputs were rejected:
+
+.. code-block:: text
+
+   gated: rejected as expected: gated_flops: FAIL 6793 of 8616 flops gated, 78.8%, under 90%
+   insertion: rejected as expected: clock_insertion: FAIL max insertion 7.900 ns is over 3.00 ns
+   ir: rejected as expected: ir_workloads: FAIL full load VDD drop 4.44%, at most 1.6%
+   power faults: 6 passed, 0 failed
 ``make views`` then built every view and its agreement check passed.
 ``make signoff`` ended with exit status 1 because of the insertion check.
 
