@@ -56,7 +56,7 @@ r33b  9555763 (c2)               global route, failed   \-        \-        \-  
 r34   d43df27                    global route, failed   \-        \-        \-         2         \-   \-
 r34b  f00271c (c2)               global route, failed   \-        \-        \-         7         \-   \-
 r35   c40d8a1                    global route, failed   -0.199 m  \-        -0.348 m   0, 1      \-   \-
-r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.346     0         0    \-
+r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.346     0         0    1,170,800
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -97,7 +97,7 @@ clones advanced commit by commit (``r33_r36_trees_and_gates.rst``); r35's
 overflow is 0 after the first route and 1 after the incremental route
 that followed hold repair. r36's figures come from the sign-off command on
 its routed database without the ECO stage, whose detailed route stopped on
-DRT-0352; its DRC is the detailed router's count. r27d's WNS and TNS are the global-route stage's closing report;
+DRT-0352 (hold at slow, DRC from the sign-off's deck). r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna

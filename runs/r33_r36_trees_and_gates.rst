@@ -130,6 +130,17 @@ the ECO (``--out`` of its own, eight threads, commit f68a6fa):
   drives 338 fF at 2.13 ns of slew to its subtree root.
 - The own insertion script read 4.841 ns on r36's base database with its
   SPEF (r28: 4.869 ns).
+- Verdict SIGNOFF FAIL: 26 checks passed, among them DRC (2,539 s),
+  LVS, antenna, routing, gate-level runs, equivalence, power (99.997 mW)
+  and IR; slack, clocks and electrical were open on their pending rows,
+  and record failed because the recorded figures are r31's (setup
+  -1.640 against -0.855 ns, hold -0.346 against -0.092 ns, 2,680 excepted
+  endpoints against 2,690). Cell area 1,170,800 um2 (r31: 1,165,877).
+
+.. code-block:: text
+
+   SIGNOFF FAIL marabou_dcc (not signed off): 26 passed; failed: record;
+   open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 6 Outcome
 =========
