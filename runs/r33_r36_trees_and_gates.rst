@@ -154,3 +154,6 @@ stayed. Branch g11 was not merged; release 1.0 (r31) stays the released
 design, and main keeps its flow. The fanout trees are worth keeping for the
 slot select (3.57 to 1.87 ns) once the lane gates are cloned for each
 cluster of their registers, which is the change these runs point to.
+
+The picture of r36's routed database without the ECO stage, with the cells
+coloured by top-level unit, is ``r36_routed.png``.
