@@ -102,6 +102,7 @@ database), and all six broken inputs were rejected:
    insertion: rejected as expected: clock_insertion: FAIL max insertion 7.900 ns is over 3.00 ns
    ir: rejected as expected: ir_workloads: FAIL full load VDD drop 4.44%, at most 1.6% (5.55% at 1.25 times the power, at most 2.0%)
    power faults: 6 passed, 0 failed
+
 ``make views`` then built every view and its agreement check passed.
 ``make signoff`` ended with exit status 1 because of the insertion check.
 
