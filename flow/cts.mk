@@ -9,9 +9,22 @@
 # tree is r13's, with trunk buffers 200 um apart. No net gets the wide rule:
 # where overflow stays, the router takes the rule off one root at a time and
 # starts its iterations again for each (r24).
+#
+# The tree builder's default moves any branch point that falls on a macro
+# to the nearest free place outside it. The line buffer's and the lanes'
+# first gates have their registers around the line-buffer macros, so their
+# subtree roots went 450 to 660 um away, to the macros' east and north
+# edges, and each gate's sg13g2_slgcp_1 drove that wire: 0.7 to 0.8 ns of
+# slew at the tree stage, 1.44 ns at sign-off (r31), up to 1 ns of skew
+# inside one gated subtree, and 2.4 ns of delay buffers on every other
+# branch to match. With -no_obstruction_aware the branch points stay at
+# their centres and the legalizer puts each buffer on the nearest free
+# site: on r31's placement the gates' slew fell to 0.12 to 0.15 ns, the
+# latest register's latency from 4.82 to 3.40 ns and the tree stage's
+# worst setup slack from -0.73 to +0.15 ns (r37a, placement estimate).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 8 -distance_between_buffers 200 \
-                  -apply_ndr none
+                  -apply_ndr none -no_obstruction_aware
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again on the tree.
 # The margins cover what the estimates miss: a hold margin of 0.03 ns left
