@@ -25,7 +25,7 @@ RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,s
 TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan place cts route final eco paths-final views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
+.PHONY: synth floorplan place cts route final eco paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
         power-faults taps paths check-floorplan-faults clean-flow model-test function FORCE
 
@@ -274,6 +274,12 @@ paths: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	    PATHS_ODB=$(RESULTS)/3_place.odb \
 	    PATHS_SDC="$(PATHS_SDC)"
+
+# Each clock gate's subtree on the tree database: registers, span, slew at
+# the gate, latency range and the distance to its subtree's root
+clock-gates: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_gates.tcl RUN_LOG_NAME_STEM=clock_gates \
+	    GATES_ODB=$(RESULTS)/4_cts.odb GATES_SDC=$(RESULTS)/4_cts.sdc
 
 # The ten worst setup endpoints of the final database, on the parasitics of
 # the last sign-off run, with cell and wire delay
