@@ -6,6 +6,106 @@
 # read again with the tree in place before setup and hold are repaired.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# The tree builder puts no buffer on a branch point closer than
+# -distance_between_buffers, so the root buffer of a small gated subtree
+# drives all its level-5 buffers at once: 16 on nine lane gates and three
+# more subtrees, 32 on the labeler's slot state (r38), against the library's
+# fanout limit of 8. Each such root is cloned, one copy for each 8 loads:
+# the loads are halved along the wider side of their box until each part
+# holds 8 or fewer, and each part gets a copy. The copies hang on the root's
+# own input and stand beside it, so the subtree gains no level and its
+# latency stays where the tree balanced it. Each copy drives a half or a
+# quarter of the root's load, so it takes a buffer of a half or a quarter
+# of its strength, and the gate before the root sees the input load of one
+# sg13g2_buf_16 as before. Trials on r38's placement: copies of full
+# strength at their parts' centres stretched the gate's wire (slot-state
+# gate's slew 0.12 to 0.75 ns), and beside the root they still doubled or
+# quadrupled its load (0.43 ns).
+proc halve_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$wide_x >= $wide_y ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [halve_loads [lrange $sorted $half end] $limit]]
+}
+
+proc clone_tree_roots {limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    set roots 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set input [$inst findITerm A]
+        if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {[llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        incr roots
+        set parts [halve_loads $loads $limit]
+        set master [$inst getMaster]
+        set strength [dict create sg13g2_buf_16 16 sg13g2_buf_8 8 sg13g2_buf_4 4 sg13g2_buf_2 2]
+        if {[dict exists $strength [$master getName]]} {
+            set share [expr {max(2, [dict get $strength [$master getName]] / [llength $parts])}]
+            set master [[ord::get_db] findMaster sg13g2_buf_$share]
+            $inst swapMaster $master
+        }
+        lassign [$inst getLocation] x y
+        for {set i 1} {$i < [llength $parts]} {incr i} {
+            set part [lindex $parts $i]
+            set name "[$inst getName]_clone$i"
+            set clone [odb::dbInst_create $block $master $name]
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            set clone_net [odb::dbNet_create $block "[$net getName]_clone$i"]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect [$input getNet]
+            [$clone findITerm X] connect $clone_net
+            foreach load $part {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr clones
+        }
+    }
+    utl::info FLW 930 "Tree roots over $limit loads: $roots, cloned $clones times"
+
+    # No tree buffer may be left over the limit
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set count [expr {[llength [[$output getNet] getITerms]] - 1}]
+        if {$count > $limit} {
+            utl::error FLW 931 "Tree buffer [$inst getName] still drives $count loads"
+        }
+    }
+}
+clone_tree_roots 8
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, on the tree as built
