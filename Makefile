@@ -92,10 +92,11 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-# Last setup, hold and clock-pin slew repairs on the routed database, as a
-# variant of its own, on sign-off's parasitics of the base variant's final
-# database. The ECO variant's database is the final one: sign-off, the own
-# checks of the final netlist and the views read it (FINAL).
+# Last clock-pin slew, slew, capacitance, setup and hold repairs on the
+# routed database, as a variant of its own, on sign-off's parasitics of the
+# base variant's final database. The ECO variant's database is the final
+# one: sign-off, the own checks of the final netlist and the views read it
+# (FINAL).
 ECO_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco
 FINAL          := $(ECO_RESULTS)
 ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
@@ -103,7 +104,7 @@ ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
 # leaf buffers, 228 hold buffers, 59 setup edits), over the 1% set on r13.
 ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
                   ECO_SETUP_MARGIN=0.05 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.02 \
-                  ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0
+                  ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
 
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds

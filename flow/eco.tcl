@@ -51,6 +51,11 @@ proc report_eco {label} {
     utl::info FLW 921 [format "ECO %-12s clock-pin slew at typ  worst %5.0f ps  %d pins over %.0f ps" \
                           $label [expr {$worst * 1e3}] [expr {[llength $slow_pins] / 2}] \
                           [expr {$::env(ECO_CLOCK_SLEW) * 1e3}]]
+    # The fanout count stops this OpenROAD with a crash in its fanout check
+    # (signal 11 in CheckFanouts::check, on r38's routed database), so
+    # fanout is left to sign-off.
+    utl::info FLW 924 [format "ECO %-12s pins over the limit  slew %d  capacitance %d" $label \
+                          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Register clock pins over a slew at typical, as pin and slew in ns
@@ -199,6 +204,21 @@ set clock_nets [buffer_clock_leaves]
 incr clock_nets [buffer_clock_leaves]
 utl::info FLW 911 "ECO: $clock_buffers clock leaf buffers on $clock_nets nets"
 report_eco "clock leaves"
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+
+# The global-route stage's hold buffers and antenna diodes come after its
+# repair_design, and extraction reads longer wires than its estimate. r38's
+# global route kept 40 slew and 2 capacitance misses: SRAM address and data
+# inputs 300 to 550 um from their drivers (0.92 ns against 0.595), SRAM data
+# outputs driving 85 fF of wire (64 fF limit), and weak drivers of nets that
+# took four diodes. repair_design on sign-off's parasitics buffers and
+# resizes them, with a margin for the nets it changes, which are estimated
+# from placement.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+report_eco "design"
 
 # ---------------------------------------------------------------------------
 # Setup and hold
