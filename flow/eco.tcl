@@ -139,8 +139,13 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 
 # A slow clock pin sits at the end of a long tree wire. Its pins on one net
-# are gathered in groups of 150 um, and each group gets a buffer on the way
-# from the net's driver, halfway but at most 150 um short of the group.
+# are gathered in groups of 150 um, and each group gets a buffer at the
+# group, on the place of the member nearest the group's centre, so that the
+# tree's own buffer drives the long wire and the new one only the group's.
+# A buffer put halfway along the wire instead could land in a cell-free
+# strip, and the legalizer then moved it back beside the driver: on r38 a
+# pin 257 um from its tree buffer kept the whole wire behind an
+# sg13g2_buf_8 and read 199 ps at sign-off (limit 150 ps).
 proc buffer_clock_leaves {} {
     set to_dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set span [expr {150 * $to_dbu}]
@@ -150,11 +155,6 @@ proc buffer_clock_leaves {} {
     }
 
     dict for {net pins} $slow_nets {
-        set driver [sta::sta_to_db_inst [get_cells -of_objects \
-                        [get_pins -of_objects [get_nets $net] -filter "direction==output"]]]
-        set driver_x [[$driver getBBox] xMin]
-        set driver_y [[$driver getBBox] yMin]
-
         set groups {}
         foreach pin $pins {
             set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
@@ -184,10 +184,15 @@ proc buffer_clock_leaves {} {
             }
             set center_x [expr {$sum_x / [llength $members]}]
             set center_y [expr {$sum_y / [llength $members]}]
-            set distance [expr {abs($driver_x - $center_x) + abs($driver_y - $center_y)}]
-            set share [expr {$distance > 0 ? min(0.5, double($span) / $distance) : 0.0}]
-            set x [expr {($center_x + $share * ($driver_x - $center_x)) / $to_dbu}]
-            set y [expr {($center_y + $share * ($driver_y - $center_y)) / $to_dbu}]
+            set nearest ""
+            foreach member $members {
+                set distance [expr {abs([lindex $member 1] - $center_x) + abs([lindex $member 2] - $center_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set x [expr {[lindex $member 1] / double($to_dbu)}]
+                    set y [expr {[lindex $member 2] / double($to_dbu)}]
+                }
+            }
             set number [incr ::clock_buffers]
             insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] \
                 -load_pins [lmap member $members {lindex $member 0}] -location [list $x $y] \
@@ -346,10 +351,31 @@ proc route_touched {} {
 set route_start [clock seconds]
 route_touched
 
-# Rerouted long nets can break the antenna rules again.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas
+# Rerouted long nets can break the antenna rules again. The repair works
+# with a margin, since sign-off reads some ratios higher than the router's
+# check: on r38 a rerouted scan net read 228 against 200 at sign-off after
+# check_antennas had found nothing.
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set diodes [diode_count]
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    set added [expr {[diode_count] - $diodes}]
+    utl::info FLW 925 "ECO: antenna round $round, $added diodes"
+    if {$added == 0} {
+        break
+    }
     route_touched
+}
+if {[check_antennas] > 0} {
+    utl::error FLW 926 "ECO: antenna violations left after the repair"
 }
 utl::info FLW 917 "ECO: routing took [expr {[clock seconds] - $route_start}] s"
 
