@@ -105,7 +105,7 @@ ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
 ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
                   ECO_SETUP_MARGIN=0.05 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.02 \
                   ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-                  ECO_ANTENNA_MARGIN=30
+                  ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4
 
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds

@@ -225,6 +225,50 @@ report_eco "clock leaves"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_eco "design"
 
+# What repair_design leaves are SRAM pins at the end of long wires: on r39's
+# routed database 63 of its 64 slew pins were SRAM address, data and enable
+# inputs (0.60 to 0.89 ns against 0.595) and its 8 capacitance pins SRAM
+# data outputs (66 to 75 fF against 64). Resizing the driver does not
+# shorten the wire. Each such pin gets a buffer of its own at the pin: an
+# input then takes its slew from the buffer's short wire, and the wire's
+# slew falls on the buffer's input, whose limit is 1 ns; an output then
+# drives only the wire to the buffer.
+proc buffer_macro_pins {} {
+    set block [ord::get_db_block]
+    set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+    with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+            dict set pins $name $iterm
+        }
+    }
+    set count 0
+    dict for {name iterm} $pins {
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2 * $to_um}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2 * $to_um}]]
+        set pin [sta::find_pin $name]
+        if {[$iterm isInputSignal]} {
+            insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins [list $pin] -location $location \
+                -buffer_name eco_pinbuf_$count -net_name eco_pinnet_$count
+        } else {
+            insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets -of_objects $pin] -location $location \
+                -buffer_name eco_pinbuf_$count -net_name eco_pinnet_$count
+        }
+        incr count
+    }
+    return $count
+}
+utl::info FLW 927 "ECO: [buffer_macro_pins] SRAM pins buffered"
+report_eco "SRAM pins"
+
 # ---------------------------------------------------------------------------
 # Setup and hold
 # ---------------------------------------------------------------------------
