@@ -1,6 +1,6 @@
-==========================================================
-r37 and r38 Clock tree branch points kept at their centres
-==========================================================
+=====================================================================
+r37 to r39 Clock tree: branch points at their centres, roots in limit
+=====================================================================
 
 1 Cause
 =======
@@ -70,3 +70,80 @@ hold buffers (1,761 on 1,933 endpoints, against 956 on 2,837), and that is
 the figure to watch at global route.
 
 r37a was taken into the flow (b791d79) and built in full as r38.
+
+3 Roots over the fanout limit (r39a to r39c)
+============================================
+
+r38's global route (``5_global_route.rpt``) kept 16 fanout misses, all
+on tree buffers: the root buffer ``clkbuf_0`` of nine lane stage gates,
+of the run encoder's pipeline gate, of the labeler's CAM gate and of the
+APB hold gate drives 16 level-5 buffers, and that of the labeler's slot
+state 32, against the library's limit of 8. The tree builder puts a
+buffer on a branch point only where the branch is longer than
+``-distance_between_buffers`` (200 um), so a small subtree has none
+between its root and level 5.
+
+Each trial ran the tree stage on r38's ``3_place.odb`` at 2 threads and
+was read with ``scripts/clock_gates.tcl``. Each over-limit root was cloned
+once for each 8 loads, the loads halved along the wider side of their box:
+
+- r39a: copies of the root's own strength (``sg13g2_buf_16``) at the
+  centres of their parts;
+- r39b: the same copies beside the root;
+- r39c: copies beside the root at a half or a quarter of its strength
+  (``sg13g2_buf_8`` for two parts, ``sg13g2_buf_4`` for four), so that
+  the gate before the root sees the input load of one ``sg13g2_buf_16``.
+
+==========================================  ======  ======  ======  ======
+Figure (tree stage, placement estimate)     r38     r39a    r39b    r39c
+==========================================  ======  ======  ======  ======
+Tree buffers over 8 loads                   16      0       0       0
+Worst GCLK slew at a gate (ns)              0.156   0.747   0.433   0.171
+Latest gated register (ns)                  3.398   3.469   3.398   3.398
+Hold buffers from the repair                1,761   1,906   1,830   1,761
+Worst setup slack (ns)                      +0.150  +0.150  +0.135  +0.150
+==========================================  ======  ======  ======  ======
+
+r39a stretched the gate's wire to the copies, and r39b still put two or
+four ``sg13g2_buf_16`` inputs on the ``sg13g2_slgcp_1``. r39c was taken
+into the flow (b5569df).
+
+4 A buffer at the pix_clk pin (r39d, r39e; not taken)
+=====================================================
+
+On r38's tree the latest register is 14 cells from the pix_clk pin. The
+port's driver (``sg13g2_buf_4`` in the SDC) drives 0.22 pF, the 1.1 mm
+wire from the pin on the south edge to the root buffer at the sinks'
+centre, and takes 0.49 ns of the 3.40 ns at slow. A ``sg13g2_buf_16`` at
+the pin was tried on top of r39c:
+
+- r39d, inserted before the tree: the tree builder skipped every net
+  behind the buffer (CTS-0105, "already has clock buffer"); the gates'
+  GCLK slew rose to 1.02 ns, the latest register came to 4.889 ns and
+  setup to -0.287 ns.
+- r39e, inserted once the tree was built: the latest register came to
+  3.317 ns (-0.081 ns). The port's share fell from 0.49 to 0.03 ns and
+  the pin buffer took 0.14 ns, but the root buffer's stage, which carries
+  the wire's resistance, grew from 0.33 to 0.57 ns.
+
+Neither was taken: 0.08 ns leaves the 3.0 ns target out of reach, and a
+buffered trunk to the centre would add stages of its own.
+
+5 Slew and capacitance in the ECO stage (r39f, on r38's routed database)
+========================================================================
+
+r38's global route ended with 40 slew and 2 capacitance misses after the
+stage's own ``repair_design``: SRAM address and data inputs 300 to 550 um
+from their drivers (``B_ADDR[6]`` of the feature accumulator's first
+macro 0.92 ns against 0.595, driven by a ``sg13g2_buf_4`` with four
+antenna diodes on the net), SRAM data outputs driving 85 fF of wire
+against 64 fF, and weak drivers of nets that the antenna repair gave four
+diodes after ``repair_design`` had run. On sign-off's parasitics of r38's
+routed database the ECO stage counted 313 slew and 11 capacitance pins
+(all corners). ``flow/eco.tcl`` run on that database with
+``repair_design -slew_margin 10 -cap_margin 10`` before the setup and
+hold repair resized 125 cells and inserted 11 buffers; its own count fell
+to 51 slew and 9 capacitance pins, it touched 475 nets (45 without it),
+and their detailed route came to 0 violations in four iterations. The
+trial was stopped in its antenna rounds, once r39's own ECO stage was
+running the same script. The repair was taken into the flow (9556d72).
