@@ -57,6 +57,8 @@ r34   d43df27                    global route, failed   \-        \-        \-  
 r34b  f00271c (c2)               global route, failed   \-        \-        \-         7         \-   \-
 r35   c40d8a1                    global route, failed   -0.199 m  \-        -0.348 m   0, 1      \-   \-
 r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.346     0         0    1,170,800
+r37   0fb6428 flow, r31 place    clock tree trials      +0.150    0.00      +0.099     \-        \-   \-
+r38   b791d79                    GDS, ECO, sign-off     +0.084    0.00      +0.022     0         0    1,121,697
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -71,7 +73,7 @@ Each run that decided something has a short record:
 and scan of r13 by workload), ``r14_eco.rst``, ``r15_clock_tree.rst``,
 ``r16_r18_channels.rst``, ``r19_slope_gap.rst``,
 ``r20_inner_macros.rst``, ``r22_trials.rst``, ``r23_r13_flow.rst`` and
-``r27_wide_gap.rst``.
+``r27_wide_gap.rst`` and ``r37_tree_centres.rst`` (r37 to r39).
 Runs r22 to r24 were built from branches of trial flows, named in their
 records; r22's overflow is the best of its three trials. WNS of r16, r17 and r19 is after the repair at
 the clock tree, on the calibrated estimate; "not conv" marks a global
@@ -97,7 +99,12 @@ clones advanced commit by commit (``r33_r36_trees_and_gates.rst``); r35's
 overflow is 0 after the first route and 1 after the incremental route
 that followed hold repair. r36's figures come from the sign-off command on
 its routed database without the ECO stage, whose detailed route stopped on
-DRT-0352 (hold at slow, DRC from the sign-off's deck). r27d's WNS and TNS are the global-route stage's closing report;
+DRT-0352 (hold at slow, DRC from the sign-off's deck). r37's figures are
+trial r37a's, the tree stage's repair on r31's placement estimate (hold
+at slow). r38 is ``make signoff`` in a clean clone of b791d79 with the
+ECO stage, its figures the sign-off command's on the ECO variant (setup at
+slow, hold at fast); its verdict is SIGNOFF FAIL (antenna, a stale
+pending row, record) with clocks and electrical open. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna

@@ -147,3 +147,63 @@ to 51 slew and 9 capacitance pins, it touched 475 nets (45 without it),
 and their detailed route came to 0 violations in four iterations. The
 trial was stopped in its antenna rounds, once r39's own ECO stage was
 running the same script. The repair was taken into the flow (9556d72).
+
+6 r38: ``make signoff`` at b791d79
+==================================
+
+r38 is ``make signoff NUM_CORES=8`` in a clean clone of b791d79, the tree
+of r37a with the flow of r31 otherwise. It was started twice: the first
+run was lost with the machine before its verdict, and the figures here are
+the second's, made from a clean build folder. The tree stage equalled
+r37a's (1,761 hold buffers, setup +0.150 ns at the stage's estimate).
+Global route ended with 0 overflow, WNS +0.08 ns and TNS 0 in its closing
+report (r27d, the last such report of the flow before r37: -1.01 and
+-29.88 ns); detailed route came to 0 violations. The ECO stage read setup
+met, hold -0.167 ns on 5 endpoints at fast and 11 clock pins over 140 ps
+before its repair, and touched 45 nets.
+
+The sign-off verdict is SIGNOFF FAIL: 25 checks passed, among them DRC,
+LVS, routing, gate-level simulation, equivalence, crossings, power and IR
+drop; it failed on antenna, slack and record, and left clocks and
+electrical open.
+
+- slack: setup +0.084 ns at slow, hold +0.022 ns at fast, both modes met;
+  the check failed only because ``signoff/pending`` still held r31's
+  slack row, under which nothing failed (removed in a0866c2).
+- antenna: one net, ``net25060`` on Metal2 at the scan input of
+  ``u_line_buffer.carry_middle_q[32]``, ratio 228 against 200, rerouted
+  by the ECO stage after its own check had found nothing.
+- clocks: clock-pin slew 198.75 ps at typical on one pin of 8,616,
+  ``u_feature_accumulator.history1_record_q[82]``; the ECO stage's leaf
+  buffer for it stood beside the tree buffer, 257 um from the pin.
+- electrical: 318 slew, 11 capacitance and 16 fanout pins at slow
+  (sections 3 and 5).
+- record: the figures moved from r31's (setup -0.855 to +0.084 ns, cell
+  area 1,165,877 to 1,121,697 um2, power 99.9 to 91.5 mW, wire length
+  4.32 to 3.81 m).
+
+Other figures of the sign-off: mean pix_clk arrival 2.556 ns at slow,
+port-register skew 0.257 ns, IR drop 0.38%, 0 DRC violations.
+
+The ten worst setup endpoints of r38's ECO database on the sign-off's
+slow parasitics (``make paths-final``; cell and wire delay in ns):
+
+=====  ======  =====  =====  ===========================================================================
+Slack  Levels  Cell   Wire   Start -> end
+=====  ======  =====  =====  ===========================================================================
+0.084  21      6.87   0.27   ``u_run_labeler.close_count_q[2]`` -> ``u_feature0.u_macro/A_MEN``
+0.209  27      7.86   0.13   ``stage3_second_q`` -> ``u_feature1.u_macro/B_DIN[15]``
+0.216  25      6.67   0.23   ``stage3_second_q`` -> ``history1_record_q[50]``
+0.225  21      6.87   0.27   ``u_run_labeler.close_count_q[2]`` -> ``u_feature0.u_a_gate`` enable
+0.226  21      6.87   0.27   ``u_run_labeler.close_count_q[2]`` -> ``u_feature1.u_a_gate`` enable
+0.281  2       0.24   0.02   ``u_feature2.u_macro/B_DOUT[17]`` -> ``u_feature2.b_data_q[17]``
+0.285  2       0.26   0.01   ``u_feature1.u_macro/B_DOUT[0]`` -> ``u_feature1.b_data_q[0]``
+0.298  21      6.57   0.18   ``hit_history2_q`` -> ``history1_record_q[67]``
+0.298  20      6.63   0.27   ``u_run_labeler.close_count_q[2]`` -> ``u_feature1.u_macro/A_MEN``
+0.300  4       0.78   0.04   ``u_row1_lo.u_macro/A_DOUT[44]`` -> ``u_row1_lo.rdata[44]``
+=====  ======  =====  =====  ===========================================================================
+
+Names without a unit are in ``u_feature_accumulator``. The lanes, which
+held every miss of r31, no longer appear: the worst paths are now the
+feature accumulator's own logic and its SRAM enables, made mostly of
+cells.
