@@ -59,6 +59,7 @@ r35   c40d8a1                    global route, failed   -0.199 m  \-        -0.3
 r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.346     0         0    1,170,800
 r37   0fb6428 flow, r31 place    clock tree trials      +0.150    0.00      +0.099     \-        \-   \-
 r38   b791d79                    GDS, ECO, sign-off     +0.084    0.00      +0.022     0         0    1,121,697
+r39   b5569df, ECO a0866c2       GDS, ECO, sign-off     -0.261    -1.52     -0.004     0         0    1,122,823
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -104,7 +105,11 @@ trial r37a's, the tree stage's repair on r31's placement estimate (hold
 at slow). r38 is ``make signoff`` in a clean clone of b791d79 with the
 ECO stage, its figures the sign-off command's on the ECO variant (setup at
 slow, hold at fast); its verdict is SIGNOFF FAIL (antenna, a stale
-pending row, record) with clocks and electrical open. r27d's WNS and TNS are the global-route stage's closing report;
+pending row, record) with clocks and electrical open. r39 is ``make
+signoff`` in a clean clone of b5569df whose ECO stage ran at a0866c2 and
+whose sign-off ran at a894ef1 (the same result as a clean clone of
+a894ef1); its verdict is SIGNOFF FAIL (slack, record) with electrical
+open, its TNS the sign-off's total of the 16 setup misses. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna

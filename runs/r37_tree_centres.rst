@@ -49,18 +49,18 @@ with ``scripts/clock_gates.tcl``.
 - r37b: after the stock tree, each gated root farther than 100 um from its
   gate moved next to the gate (19 roots), then the same repair.
 
-======================================  ======  ======  ======
-Figure (tree stage, placement estimate) r31     r37a    r37b
-======================================  ======  ======  ======
-Worst GCLK slew at a gate (ns)          0.801   0.156   0.209
-Latest gated register (ns)              4.824   3.398   4.769
-Gated roots 150 um or more from gate    16      0       \-
-Delay buffers on pix_clk                277     182     277
-Hold buffers from the repair            956     1,761   863
-Worst setup slack (ns)                  -0.729  +0.150  -0.597
-Setup TNS (ns)                          -6.518  0.000   -6.104
-Worst hold slack (ns)                   +0.093  +0.099  +0.071
-======================================  ======  ======  ======
+========================================  ======  ======  ======
+Figure (tree stage, placement estimate)   r31     r37a    r37b
+========================================  ======  ======  ======
+Worst GCLK slew at a gate (ns)            0.801   0.156   0.209
+Latest gated register (ns)                4.824   3.398   4.769
+Gated roots 150 um or more from gate      16      0       \-
+Delay buffers on pix_clk                  277     182     277
+Hold buffers from the repair              956     1,761   863
+Worst setup slack (ns)                    -0.729  +0.150  -0.597
+Setup TNS (ns)                            -6.518  0.000   -6.104
+Worst hold slack (ns)                     +0.093  +0.099  +0.071
+========================================  ======  ======  ======
 
 r37b mends the slew but not the balance: the tree had been balanced
 against the slow gates, so its other branches keep their delay buffers.
@@ -207,3 +207,89 @@ Names without a unit are in ``u_feature_accumulator``. The lanes, which
 held every miss of r31, no longer appear: the worst paths are now the
 feature accumulator's own logic and its SRAM enables, made mostly of
 cells.
+
+7 r39: ``make signoff`` at b5569df, ECO stage at a0866c2
+========================================================
+
+r39 is ``make signoff NUM_CORES=6`` in a clean clone of b5569df (r38's
+flow with the root clones of section 3). Its ECO stage was stopped as it
+began, the clone advanced to 9556d72 (section 5) and the stage begun
+again; it was stopped once more as it began, the clone advanced to
+a0866c2, and the stage run to its end. Before the sign-off began the
+clone was advanced to a894ef1 (records and ``runs/signoff.csv`` only).
+No input of a stage before the ECO stage changed, so the result is that
+of a clean clone of a894ef1. The own checks and the views were started by
+hand (``make -k own-checks``, then ``make views``) beside the sign-off,
+on the same ECO database, so that they would end in time; ``make
+signoff`` runs the same targets after the sign-off.
+
+Up to the routed database r39 equals r38 but for the clones: 1,761 hold
+buffers at the tree, 0 overflow and WNS +0.04 ns at global route, 0
+violations after detailed route.
+
+The ECO stage at a0866c2 read, on sign-off's parasitics of the base
+variant: setup -0.132 ns on 2 endpoints, hold -0.112 ns on 24, 14 clock
+pins over 140 ps at typical, and 330 slew and 10 capacitance pins (its
+own count, every corner). After the clock leaves and ``repair_design``
+its count was 64 slew and 8 capacitance pins, and after 71 SRAM pin
+buffers 1 and 0. ``repair_design`` took setup from -0.132 ns on 2
+endpoints to -0.164 ns on 17; the setup repair then met it on its
+estimate, and the hold repair met hold. It touched 726 nets,
+whose route took 2,957 s with three antenna rounds (34, 6 and 1 diodes),
+and its own extraction afterwards read setup and hold met, the worst
+clock pin at 140 ps and 6 slew pins.
+
+Sign-off: SIGNOFF FAIL, 27 checks passed, slack and record failed,
+electrical open.
+
+- passed: lock, design, size, bench, coverage, mutants, placement,
+  structure, antenna, parasitics, grid, corners, crossings, equiv,
+  macros, exceptions, clocks (worst clock pin 140 ps at typical, port
+  skew 0.279 ns), constrained, sdc, gatesim, power, routing, rtl, ir, lvs,
+  drc (0 violations) and goals.
+- slack failed: setup -0.261 ns at slow on 16 endpoints, hold -0.004 ns
+  at fast on one (``B_DIN[18]`` of ``u_feature0``), with no pending row.
+- electrical open: 16 slew pins at slow (1.158 ns against 1 at
+  ``_60367_/A`` and ``place25058/A``), one capacitance pin (``A_DOUT[11]``
+  of ``u_feature3``, 67.4 fF against 64), no fanout pin.
+- record failed: setup -0.261 against r38's +0.084 ns (within 0.17
+  allowed), 2,686 excepted endpoints against 2,692.
+
+Own checks (run by hand, ``make -k own-checks``): scan shift and
+four-state passed, gated flops 99.0%, power ratios 10.3% idle and 58.1%
+half-width (82.73 mW cells and 11.13 mW SRAM at full load), IR drop
+0.38% (VDD) and 0.37% (VSS), MBIST 10,256 cycles with each fault case
+detected, and the gate-fault cases rejected their broken inputs. Clock
+insertion failed at 3.381 ns (3.220 ns without derates, r38 3.180 ns):
+the latest register, ``winner_record_q[51]``, sits behind an ECO leaf
+buffer (``sg13g2_buf_8``) that adds 0.25 ns after the tree's own leaf
+buffer. ``make views`` wrote the views and their check passed.
+The power-fault cases had not ended when this record was written.
+
+The ten worst setup endpoints of r39 (``make paths-final``; cell and wire
+delay in ns), all from ``u_feature_accumulator.hit_history1_q``:
+
+======  ======  =====  =====  ============================
+Slack   Levels  Cell   Wire   End (``history1_record_q``)
+======  ======  =====  =====  ============================
+-0.261  29      6.92   0.40   bit 26
+-0.259  29      7.00   0.40   bit 29
+-0.217  29      6.91   0.44   bit 22
+-0.212  29      6.86   0.41   bit 25
+-0.108  40      7.10   0.19   bit 78
+-0.108  39      7.04   0.19   bit 86
+-0.088  29      6.77   0.40   bit 28
+-0.065  23      6.89   0.34   bit 50
+-0.056  40      7.01   0.20   bit 70
+-0.036  40      6.99   0.20   bit 68
+======  ======  =====  =====  ============================
+
+In r38 the same group's worst path (``hit_history2_q`` to
+``history1_record_q[67]``) had 21 cells and +0.298 ns. Paths of 29 to 40
+cells point to buffers added on the enable's fanout. ``repair_design``
+made 15 more setup misses on the stage's own count, and the setup repair
+that followed judged the nets it had changed on placement estimates; the
+paths were not read cell by cell before the session ended. The next steps
+are to read them, to run ``repair_design`` in the ECO stage with setup
+repair after it judged on extracted parasitics, or to keep
+``repair_design`` off the nets of paths within a margin of the limit.
