@@ -221,7 +221,9 @@ No input of a stage before the ECO stage changed, so the result is that
 of a clean clone of a894ef1. The own checks and the views were started by
 hand (``make -k own-checks``, then ``make views``) beside the sign-off,
 on the same ECO database, so that they would end in time; ``make
-signoff`` runs the same targets after the sign-off.
+signoff`` runs the same targets after the sign-off. The ``make signoff``
+process was stopped while its sign-off command ran, which went on to its
+verdict, so make did not run them a second time.
 
 Up to the routed database r39 equals r38 but for the clones: 1,761 hold
 buffers at the tree, 0 overflow and WNS +0.04 ns at global route, 0
