@@ -266,7 +266,9 @@ insertion failed at 3.381 ns (3.220 ns without derates, r38 3.180 ns):
 the latest register, ``winner_record_q[51]``, sits behind an ECO leaf
 buffer (``sg13g2_buf_8``) that adds 0.25 ns after the tree's own leaf
 buffer. ``make views`` wrote the views and their check passed.
-The power-fault cases had not ended when this record was written.
+The six power-fault cases (power, SRAM, gated, utilization, insertion
+and IR) were each rejected as expected. ``make own-checks`` ended with the
+insertion check as its only failure.
 
 The ten worst setup endpoints of r39 (``make paths-final``; cell and wire
 delay in ns), all from ``u_feature_accumulator.hit_history1_q``:
