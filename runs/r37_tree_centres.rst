@@ -293,7 +293,7 @@ In r38 the same group's worst path (``hit_history2_q`` to
 cells point to buffers added on the enable's fanout. ``repair_design``
 made 15 more setup misses on the stage's own count, and the setup repair
 that followed judged the nets it had changed on placement estimates; the
-paths were not read cell by cell before the session ended. The next steps
+paths were not read cell by cell before this record was written. The next steps
 are to read them, to run ``repair_design`` in the ECO stage with setup
 repair after it judged on extracted parasitics, or to keep
 ``repair_design`` off the nets of paths within a margin of the limit.
