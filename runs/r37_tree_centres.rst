@@ -203,6 +203,9 @@ Slack  Levels  Cell   Wire   Start -> end
 0.300  4       0.78   0.04   ``u_row1_lo.u_macro/A_DOUT[44]`` -> ``u_row1_lo.rdata[44]``
 =====  ======  =====  =====  ===========================================================================
 
+The layout picture of r38's ECO database is ``r38_routed.png``
+(``scripts/layout_png.py``), that of r39 ``r39_routed.png``.
+
 Names without a unit are in ``u_feature_accumulator``. The lanes, which
 held every miss of r31, no longer appear: the worst paths are now the
 feature accumulator's own logic and its SRAM enables, made mostly of
