@@ -103,9 +103,9 @@ ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
 # The net limit is 2% of the nets. On r27d the repair touched 852 (85 clock
 # leaf buffers, 228 hold buffers, 59 setup edits), over the 1% set on r13.
 ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
-                  ECO_SETUP_MARGIN=0.05 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.02 \
-                  ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-                  ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4
+                  ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.05 \
+                  ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
+                  ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
 
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds

@@ -18,7 +18,13 @@ foreach corner {slow typ fast} {
 
 read_db $::env(ECO_INPUT)/5_route.odb
 read_sdc $::env(ECO_INPUT)/5_route.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Nets that the repair changes are estimated with the flow's wire values,
+# which are set against sign-off's slow-corner parasitics. With the
+# platform's values, which read 15% less capacitance and a tenth of the via
+# resistance, r39's stage judged three flop outputs of 350 um wires within
+# the slew limit once a load was resized, and sign-off read them at 1.10 to
+# 1.16 ns against 1.
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -51,11 +57,44 @@ proc report_eco {label} {
     utl::info FLW 921 [format "ECO %-12s clock-pin slew at typ  worst %5.0f ps  %d pins over %.0f ps" \
                           $label [expr {$worst * 1e3}] [expr {[llength $slow_pins] / 2}] \
                           [expr {$::env(ECO_CLOCK_SLEW) * 1e3}]]
-    # The fanout count stops this OpenROAD with a crash in its fanout check
-    # (signal 11 in CheckFanouts::check, on r38's routed database), so
-    # fanout is left to sign-off.
-    utl::info FLW 924 [format "ECO %-12s pins over the limit  slew %d  capacitance %d" $label \
-                          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    # The timer's fanout count stops this OpenROAD with a crash in its
+    # fanout check (signal 11 in CheckFanouts::check, on r38's routed
+    # database), so fanout is counted on the database, antenna diodes aside
+    # as sign-off counts it.
+    utl::info FLW 924 [format "ECO %-12s pins over the limit  slew %d  capacitance %d  fanout %d" $label \
+                          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                          [llength [fanout_nets]]]
+}
+
+# Nets with more loads than the fanout limit, antenna diodes aside, as net
+# and the diodes on it
+proc fanout_nets {{with_diodes 0}} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set loads 0
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ni {INPUT INOUT} || [$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::env(ECO_DIODE_CELL)} {
+                lappend diodes $inst
+            } else {
+                incr loads
+            }
+        }
+        if {$with_diodes ? ($loads <= $::env(ECO_FANOUT_LIMIT)
+                            && $loads + [llength $diodes] > $::env(ECO_FANOUT_LIMIT))
+                         : ($loads > $::env(ECO_FANOUT_LIMIT))} {
+            lappend found $net $diodes
+        }
+    }
+    return $found
 }
 
 # Register clock pins over a slew at typical, as pin and slew in ns
@@ -222,6 +261,23 @@ report_eco "clock leaves"
 # took four diodes. repair_design on sign-off's parasitics buffers and
 # resizes them, with a margin for the nets it changes, which are estimated
 # from placement.
+#
+# repair_design counts antenna diodes as loads, and sign-off does not. On
+# r39 it split a net of 7 loads and 10 diodes behind a new sg13g2_buf_2,
+# and 16 setup endpoints behind that net lost 0.46 ns (hit_history1_q to
+# history1_record_q, +0.20 ns before the stage, -0.26 ns at sign-off). The
+# diodes of such nets are removed first; the antenna repair after routing
+# puts back those that the new wires need.
+set diode_nets 0
+set removed 0
+foreach {net diodes} [fanout_nets 1] {
+    incr diode_nets
+    foreach diode $diodes {
+        odb::dbInst_destroy $diode
+        incr removed
+    }
+}
+utl::info FLW 928 "ECO: $removed antenna diodes removed from $diode_nets nets over the fanout limit with them"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_eco "design"
 
