@@ -115,16 +115,6 @@ proc clock_pin_slews {limit} {
     return $found
 }
 
-# The repair works on sign-off's parasitics, read from files. Extraction in
-# this session would reorder the routed wires, and the router then reads them
-# back broken (590,000 violations and DRT-1010 on kept nets, as in r14). Nets
-# that the repair changes are estimated from placement, so the estimate is
-# made first and the extracted nets then override it.
-estimate_parasitics -placement
-foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
-}
-report_eco "before"
 
 # ---------------------------------------------------------------------------
 # Guides and state of the routed database
@@ -169,6 +159,72 @@ foreach net [$block getNets] {
 set before_cells [dict create]
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair_design counts antenna diodes as loads, and sign-off does not. On
+# r39 it split a net of 7 loads and 10 diodes behind a new sg13g2_buf_2,
+# and 16 setup endpoints behind that net lost 0.46 ns (hit_history1_q to
+# history1_record_q, +0.20 ns before the stage, -0.26 ns at sign-off). The
+# diodes of such nets are removed first; the antenna repair after routing
+# puts back those that the new wires need. They go before the incremental
+# global route starts: removed inside it, the antenna repair later stopped
+# on a deleted diode (signal 11 in RepairAntennas::setDiodeLoc). They go
+# before the parasitics are read too, so that their nets keep the routed
+# wire's parasitics, the diodes' pins left out (STA warnings for the pins
+# that are gone), until they are routed again.
+set diode_nets 0
+set removed_names {}
+foreach {net diodes} [fanout_nets 1] {
+    incr diode_nets
+    foreach diode $diodes {
+        lappend removed_names [$diode getName]
+        odb::dbInst_destroy $diode
+    }
+}
+utl::info FLW 928 "ECO: [llength $removed_names] antenna diodes removed from $diode_nets nets over the fanout limit with them"
+
+# The repair works on sign-off's parasitics, read from files. Extraction in
+# this session would reorder the routed wires, and the router then reads them
+# back broken (590,000 violations and DRT-1010 on kept nets, as in r14). Nets
+# that the repair changes are estimated from placement, so the estimate is
+# made first and the extracted nets then override it.
+estimate_parasitics -placement
+foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
+report_eco "before"
+
+# The antenna repair names a new diode after the count of diodes in the
+# design, so a gap in the numbering makes it create a name that is taken,
+# and it stops (signal 11 in RepairAntennas::setDiodeLoc, r41). The
+# highest-numbered diodes take the removed ones' names. A new name changes
+# nothing in the layout, so their nets keep their wires.
+proc diode_index {inst} {
+    return [expr {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] match index] ? $index : -1}]
+}
+set free [lsort -integer [lmap name $removed_names {
+    expr {[regexp {^ANTENNA_([0-9]+)$} $name match index] ? $index : [continue]}
+}]]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ECO_DIODE_CELL) && [diode_index $inst] >= 0} {
+        lappend kept $inst
+    }
+}
+set kept [lsort -command {apply {{a b} {expr {[diode_index $b] - [diode_index $a]}}}} $kept]
+foreach index $free {
+    set inst [lindex $kept 0]
+    if {$inst eq "" || [diode_index $inst] < $index} {
+        break
+    }
+    set kept [lrange $kept 1 end]
+    $inst rename ANTENNA_$index
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set before_nets [$net getName] [net_signature $net]
+        }
+    }
 }
 
 global_route -start_incremental
@@ -261,23 +317,6 @@ report_eco "clock leaves"
 # took four diodes. repair_design on sign-off's parasitics buffers and
 # resizes them, with a margin for the nets it changes, which are estimated
 # from placement.
-#
-# repair_design counts antenna diodes as loads, and sign-off does not. On
-# r39 it split a net of 7 loads and 10 diodes behind a new sg13g2_buf_2,
-# and 16 setup endpoints behind that net lost 0.46 ns (hit_history1_q to
-# history1_record_q, +0.20 ns before the stage, -0.26 ns at sign-off). The
-# diodes of such nets are removed first; the antenna repair after routing
-# puts back those that the new wires need.
-set diode_nets 0
-set removed 0
-foreach {net diodes} [fanout_nets 1] {
-    incr diode_nets
-    foreach diode $diodes {
-        odb::dbInst_destroy $diode
-        incr removed
-    }
-}
-utl::info FLW 928 "ECO: $removed antenna diodes removed from $diode_nets nets over the fanout limit with them"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_eco "design"
 
