@@ -25,7 +25,7 @@ RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,s
 TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan place cts route final eco paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
+.PHONY: synth floorplan place cts route final eco eco2 paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
         power-faults taps paths check-floorplan-faults clean-flow model-test function FORCE
 
@@ -94,11 +94,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 
 # Last clock-pin slew, slew, capacitance, setup and hold repairs on the
 # routed database, as a variant of its own, on sign-off's parasitics of the
-# base variant's final database. The ECO variant's database is the final
-# one: sign-off, the own checks of the final netlist and the views read it
-# (FINAL).
+# base variant's final database. A second round (variant eco2) repairs what
+# sign-off's parasitics of the first round's database still show. The second
+# round's database is the final one: sign-off, the own checks of the final
+# netlist and the views read it (FINAL).
 ECO_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco
-FINAL          := $(ECO_RESULTS)
 ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
 # The net limit is 2% of the nets. On r27d the repair touched 852 (85 clock
 # leaf buffers, 228 hold buffers, 59 setup edits), over the 1% set on r13.
@@ -113,6 +113,27 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=$(RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_SETTINGS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The second round touches only the drivers and SRAM pins over their slew
+# limit and the setup and hold endpoints within its margins; on r41c that
+# was 13 slew pins and one setup endpoint.
+ECO2_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco2
+ECO2_PARASITICS := $(WORK_HOME)/eco2_parasitics
+FINAL           := $(ECO2_RESULTS)
+ECO2_SETTINGS   := ECO_NET_LIMIT=300 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer \
+                   ECO_HOLD_MARGIN=0.02 ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 \
+                   ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
+
+$(STAMPS)/eco2.sha256: $(STAMPS)/eco.sha256 FORCE
+	@$(STAMP) $@ --files $< flow/eco_final.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml \
+	    --values "$(ECO2_SETTINGS)"
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sha256 | $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D variant=eco --only parasitics --out $(ECO2_PARASITICS) -j $(NUM_CORES)
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_5_eco_final \
+	    ECO_INPUT=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO2_PARASITICS)/parasitics $(ECO2_SETTINGS)
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -203,10 +224,10 @@ function: model-test
 
 ci: function ci-flow early
 
-# Sign-off reads the ECO variant. The own checks and the views run whatever
-# the verdict, and any failure fails.
-signoff: eco
-	status=0; signoff run signoff/$(DESIGN).toml -D variant=eco || status=$$?; \
+# Sign-off reads the second ECO round's variant. The own checks and the
+# views run whatever the verdict, and any failure fails.
+signoff: eco2
+	status=0; signoff run signoff/$(DESIGN).toml -D variant=eco2 || status=$$?; \
 	    $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
@@ -216,16 +237,16 @@ signoff: eco
 own-checks: scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization \
             clock-insertion power-faults
 
-scan-shift: eco
+scan-shift: eco2
 	python3 scripts/gate/scan_shift.py $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 
-four-state: eco
+four-state: eco2
 	python3 scripts/gate/four_state.py $(RESULTS)/1_2_yosys.v
 	python3 scripts/gate/four_state.py $(FINAL)/6_final.odb
 
 # The checks must reject a cut chain, a flop on no chain, a control flop
 # without its reset and crossed MBIST fail bits.
-gate-faults: eco
+gate-faults: eco2
 	python3 scripts/gate/expect_faults.py scan $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 	python3 scripts/gate/expect_faults.py offchain $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt
 	python3 scripts/gate/expect_faults.py reset $(RESULTS)/1_2_yosys.v
@@ -233,7 +254,7 @@ gate-faults: eco
 
 # Idle and half-width power over full load at typical, with the SRAM enables
 # watched. Each run's activity is kept for the IR check.
-power-ratios: eco
+power-ratios: eco2
 	python3 scripts/power/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef \
 	    --odb $(FINAL)/6_final.odb --out $(CURDIR)/build/power/ratios --keep-vcd
 
@@ -243,16 +264,16 @@ ir-workloads: power-ratios
 	    --out $(CURDIR)/build/power/ir --threads 3
 
 # MBIST run and a stuck cell in one macro of each type, on the routed netlist
-mbist-gate: eco
+mbist-gate: eco2
 	bash tests/mbist_fault/run.sh $(FINAL)/6_final.v
 
-gated-flops: eco
+gated-flops: eco2
 	openroad -python -exit -no_splash scripts/power/gated_flops.py $(FINAL)/6_final.odb
 
 utilization: place
 	openroad -python -exit -no_splash scripts/power/utilization.py $(RESULTS)/3_place.odb
 
-clock-insertion: eco
+clock-insertion: eco2
 	INSERTION_ODB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL)/6_final.spef \
 	    openroad -exit -no_splash -threads 3 scripts/power/clock_insertion.tcl
 
