@@ -425,14 +425,16 @@ report_eco "clock leaves"
 # Slew
 # ---------------------------------------------------------------------------
 
-# Drivers first: a stronger driver can take the SRAM pins behind it within
-# their limit too.
+# SRAM pins first: a buffer at the pin takes the long wire's slew off it,
+# where a stronger driver would leave it, and the pins would then be judged
+# on an estimate of the resized net (a first trial of this round sized the
+# drivers first and buffered no SRAM pin).
+utl::info FLW 927 "ECO: [buffer_macro_pins] SRAM pins buffered"
+report_eco "SRAM pins"
+
 lassign [size_up_drivers] sized buffered
 utl::info FLW 933 "ECO: $sized drivers sized up, $buffered buffered"
 report_eco "drivers"
-
-utl::info FLW 927 "ECO: [buffer_macro_pins] SRAM pins buffered"
-report_eco "SRAM pins"
 
 # ---------------------------------------------------------------------------
 # Setup and hold
