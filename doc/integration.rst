@@ -20,6 +20,16 @@ routed database. Where r31 gives no figure, the figure of an older run is
 kept and named as that run's. The older runs are r28, the first full
 sign-off of the current RTL and floorplan, which had no ECO stage, and r13.
 
+Run r42 (``runs/r41_eco_diodes.rst``), made after release 1.0 with the
+same RTL, floorplan and clock tree as r39 and two ECO rounds, is the newest
+layout. Its views were built by ``make views`` and their agreement check
+passed, but this document was not rewritten to them: sections 1 to 8 still
+give r31's figures, and only section 9 gives r42's state. r42's clock
+insertion delay at the slow corner is 3.451 ns (own script, with derates;
+r31: 5.139 ns), its full-load standard-cell power at typical 82.76 mW with
+11.13 mW in the SRAMs, and its full-load drop 0.38% on VDD and 0.37% on
+VSS.
+
 The views are listed below.
 
 =================================  ==============================================================
@@ -437,39 +447,35 @@ the clock network. Leakage is 0.02 mW.
 9 Open items
 ============
 
-The block is not signed off. The sign-off of r31 ended open, with 26
-checks passed and the slack, clock, electrical and record checks open,
-each failing only on its rows of the sign-off's pending list. Antenna,
-DRC and LVS were clean. A second sign-off run of the same database then
-wrote r31's figures to the sign-off record in place of r13's, and the
-record's row left the pending list. The items open at r28 are listed
-below with their state at r31 and their effect on the chip. Those still
-open stand on the sign-off's pending list.
+The sign-off command gives SIGNOFF PASS for run r42 (29 checks passed;
+its record was written by the same run). Release 1.0 is still r31, whose
+sign-off ended open. The specification's own targets that the sign-off
+command does not judge are measured by the project's scripts; two of them
+stay open, each on a row of the project's own in ``signoff/pending``, and
+the block therefore does not meet every target of the specification.
 
 ==================================  =========================================  ==========================================
-Item                                State at r31                               Effect on the chip
+Item                                State at r42 (r31 in brackets)             Effect on the chip
 ==================================  =========================================  ==========================================
 Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
 bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
                                     1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
                                     runs that none of them touches (line-time  Specification*, section 4.5.
-                                    probe on the RTL of 78539fe)
-Clock insertion delay               5.139 ns against 3.0 ns at the slow        The chip balances to the figures of
-                                    corner (own script, with derates)          section 3.1, which will change.
-Slack                               Setup -0.855 ns at slow (52 endpoints),    The block does not yet meet 117.5 MHz at
-                                    hold -0.071 ns at slow (3 endpoints)       the slow corner. The models of section
-                                    and -0.092 ns at fast (5 endpoints)        3.3 will change.
-Clock-pin slew                      158 ps at typical on 4 of 8,616 pins,      None at the ports.
-                                    limit 150 ps
-Slew, capacitance, fanout           403, 12 and 16 pins over at slow           None at the ports.
-Antenna                             Closed. No net breaks an antenna rule.     None.
-Sign-off record                     Closed. The record holds the figures of    None.
-                                    r31 in place of those of r13.
+                                    probe on the RTL of 78539fe; unchanged)
+Clock insertion delay               3.451 ns against 3.0 ns at the slow        The chip balances to the block's
+                                    corner (own script, with derates;          insertion delay; section 3.1 gives
+                                    3.287 ns without; r31: 5.139 ns)           r31's figures, which no longer hold.
+Slack                               Closed at sign-off: setup +0.014 ns at     None.
+                                    slow, hold +0.006 ns at fast (r31: setup
+                                    -0.855 ns, hold -0.092 ns)
+Clock-pin slew                      Closed (r31: 158 ps at typical on 4 pins)  None.
+Slew, capacitance, fanout           Closed: no pin over (r31: 403, 12 and 16)  None.
+Antenna, DRC, LVS                   Clean                                      None.
 ==================================  =========================================  ==========================================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, and the sign-off's
-crossing check passed on r31.
+crossing check passed on r31 and r42.
 
 The ECO stage, now the last stage of ``make signoff``, was not part of
 r28. Synthesis, placement and the clock tree of r31 equalled those of

@@ -60,6 +60,10 @@ r36   f68a6fa (g11)              GDS; ECO failed        -1.640    -36.29    -0.3
 r37   0fb6428 flow, r31 place    clock tree trials      +0.150    0.00      +0.099     \-        \-   \-
 r38   b791d79                    GDS, ECO, sign-off     +0.084    0.00      +0.022     0         0    1,121,697
 r39   b5569df, ECO a0866c2       GDS, ECO, sign-off     -0.261    -1.52     -0.004     0         0    1,122,823
+r40   a0f71c6                    GDS, base variant      \-        \-        \-         \-        \-   \-
+r41c  021af42 ECO on r39 base    ECO, sign-off          -0.048    -0.05     +0.013     \-        0    1,123,800
+r43b  46cd9e8 ECO2 on r41c       ECO2, timing checks    +0.014    0.00      +0.006     \-        \-   \-
+r42   a0f71c6, clone at 46cd9e8  GDS, ECO2, sign-off    +0.014    0.00      +0.006     0         0    1,123,928
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -74,7 +78,8 @@ Each run that decided something has a short record:
 and scan of r13 by workload), ``r14_eco.rst``, ``r15_clock_tree.rst``,
 ``r16_r18_channels.rst``, ``r19_slope_gap.rst``,
 ``r20_inner_macros.rst``, ``r22_trials.rst``, ``r23_r13_flow.rst`` and
-``r27_wide_gap.rst`` and ``r37_tree_centres.rst`` (r37 to r39).
+``r27_wide_gap.rst``, ``r37_tree_centres.rst`` (r37 to r39) and
+``r41_eco_diodes.rst`` (r40 to r43).
 Runs r22 to r24 were built from branches of trial flows, named in their
 records; r22's overflow is the best of its three trials. WNS of r16, r17 and r19 is after the repair at
 the clock tree, on the calibrated estimate; "not conv" marks a global
@@ -109,7 +114,18 @@ pending row, record) with clocks and electrical open. r39 is ``make
 signoff`` in a clean clone of b5569df whose ECO stage ran at a0866c2 and
 whose sign-off ran at a894ef1 (the same result as a clean clone of
 a894ef1); its verdict is SIGNOFF FAIL (slack, record) with electrical
-open, its TNS the sign-off's total of the 16 setup misses. r27d's WNS and TNS are the global-route stage's closing report;
+open, its TNS the sign-off's total of the 16 setup misses. r40 is ``make
+final`` in a clean clone of a0f71c6 (the base variant only); its placed,
+tree, routed and final databases and netlist have the same MD5 sums as
+r39's. r41c is the first ECO round of 021af42 run on r39's base database,
+judged by the whole sign-off command with ``--record`` (verdict SIGNOFF
+FAIL: clocks, with slack and electrical open); r42's first round, in the
+clean clone, gave the same bits. r43b is the second round of 46cd9e8 on
+r41c's database, judged by the sign-off command's parasitics, slack,
+electrical and clocks checks only. r42 is the clean clone of r40
+advanced to 021af42 and 46cd9e8 for the two ECO rounds and to 0c920e0 for
+the sign-off command (with ``--record``), the own checks and the views;
+its verdict is SIGNOFF PASS, its hold at fast, its overflow r40's. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna
