@@ -6,8 +6,9 @@ include = "signoff/marabou_dcc.limits.toml"
 design  = "design.json"
 
 # The flow variant whose final database is judged: 'make signoff' reads the
-# ECO stage's (-D variant=eco); the ECO stage reads the base variant's
-# parasitics. Synthesis is the base variant's in both.
+# second ECO round's (-D variant=eco2); the first round reads the base
+# variant's parasitics and the second the first round's (variant eco).
+# Synthesis is the base variant's in all.
 [vars]
 variant = "base"
 
