@@ -114,9 +114,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds
 	    ECO_INPUT=$(RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_SETTINGS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# The second round touches only the drivers and SRAM pins over their slew
-# limit and the setup and hold endpoints within its margins; on r41c that
-# was 13 slew pins and one setup endpoint.
+# The second round touches only the clock pins, drivers and SRAM pins over
+# their slew limits and the setup and hold endpoints within its margins; on
+# r41c that was 3 clock pins, 13 slew pins and one setup endpoint.
 ECO2_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco2
 ECO2_PARASITICS := $(WORK_HOME)/eco2_parasitics
 FINAL           := $(ECO2_RESULTS)

@@ -61,7 +61,10 @@ r37   0fb6428 flow, r31 place    clock tree trials      +0.150    0.00      +0.0
 r38   b791d79                    GDS, ECO, sign-off     +0.084    0.00      +0.022     0         0    1,121,697
 r39   b5569df, ECO a0866c2       GDS, ECO, sign-off     -0.261    -1.52     -0.004     0         0    1,122,823
 r40   a0f71c6                    GDS, base variant      \-        \-        \-         \-        \-   \-
+r41   f130c1e ECO on r39 base    ECO, crashed           \-        \-        \-         \-        \-   \-
+r41b  ECO trial on r39 base      ECO, crashed           \-        \-        \-         \-        \-   \-
 r41c  021af42 ECO on r39 base    ECO, sign-off          -0.048    -0.05     +0.013     \-        0    1,123,800
+r43   fcd7f3d ECO2 on r41c       ECO2, stopped          \-        \-        \-         \-        \-   \-
 r43b  46cd9e8 ECO2 on r41c       ECO2, timing checks    +0.014    0.00      +0.006     \-        \-   \-
 r42   a0f71c6, clone at 46cd9e8  GDS, ECO2, sign-off    +0.014    0.00      +0.006     0         0    1,123,928
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
@@ -120,7 +123,10 @@ tree, routed and final databases and netlist have the same MD5 sums as
 r39's. r41c is the first ECO round of 021af42 run on r39's base database,
 judged by the whole sign-off command with ``--record`` (verdict SIGNOFF
 FAIL: clocks, with slack and electrical open); r42's first round, in the
-clean clone, gave the same bits. r43b is the second round of 46cd9e8 on
+clean clone, gave the same bits. r41 and r41b stopped in the antenna repair after routing (signal 11,
+section 2 of the record); r41b ran the working tree between f130c1e and
+021af42. r43 was stopped in its detailed route. r43b is the second round
+of 46cd9e8 on
 r41c's database, judged by the sign-off command's parasitics, slack,
 electrical and clocks checks only. r42 is the clean clone of r40
 advanced to 021af42 and 46cd9e8 for the two ECO rounds and to 0c920e0 for
