@@ -11,24 +11,16 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r31, which is release 1.0. Its
-layout, sign-off and views were made by ``make signoff`` in a clean clone
-of commit e35a45a, with the ECO stage as the last stage of the layout. The
-clone was advanced to 2193c08 during the run by commits that change no
-input of a flow stage, and the views were written from the ECO stage's
-routed database. Where r31 gives no figure, the figure of an older run is
-kept and named as that run's. The older runs are r28, the first full
-sign-off of the current RTL and floorplan, which had no ECO stage, and r13.
-
-Run r42 (``runs/r41_eco_diodes.rst``), made after release 1.0 with the
-same RTL, floorplan and clock tree as r39 and two ECO rounds, is the newest
-layout. Its views were built by ``make views`` and their agreement check
-passed, but this document was not rewritten to them: sections 1 to 8 still
-give r31's figures, and only section 9 gives r42's state. r42's clock
-insertion delay at the slow corner is 3.451 ns (own script, with derates;
-r31: 5.139 ns), its full-load standard-cell power at typical 82.76 mW with
-11.13 mW in the SRAMs, and its full-load drop 0.38% on VDD and 0.37% on
-VSS.
+The figures of this document come from run r42, which is to be release
+1.1. It was built in a clean clone, the base stages at a0f71c6, the first
+ECO round at 021af42 and the second ECO round at 46cd9e8. The commits in
+between change only the ECO stages and their settings, none of them an
+input of an earlier stage, so the layout is that of a clean clone of
+46cd9e8. The sign-off command, the project's own checks and
+``make views`` ran at 0c920e0 on the second round's routed database, and
+the sign-off command gave SIGNOFF PASS with 29 checks passed. Where r42
+gives no figure, the figure of an older run is kept and named as that
+run's.
 
 The views are listed below.
 
@@ -56,8 +48,8 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so in the views of r31 the physical netlist
-differs from the other by 104,589 fill cells and 296 antenna diodes.
+tap, end or decap cells, so in the views of r42 the physical netlist
+differs from the other by 109,325 fill cells and 245 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -70,14 +62,14 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. It passed on r31, whose LEF
+the taps and the obstructions of section 7. It passed on r42, whose LEF
 holds 25 signal ports of 302 bits.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. The pins are those of the LEF of r31. Every signal pin
+lower left corner. The pins are those of the LEF of r42. Every signal pin
 touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The north edge
 has no pin.
