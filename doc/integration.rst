@@ -135,19 +135,23 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    3.845         2.645                   4.843
-pix_clk   typ     2.439         1.677                   3.056
-pix_clk   fast    1.667         1.132                   2.041
-apb_pclk  slow    1.012         0.732                   0.889
-apb_pclk  typ     0.646         0.476                   0.580
-apb_pclk  fast    0.431         0.327                   0.398
+pix_clk   slow    2.580         1.925                   3.112
+pix_clk   typ     1.636         1.251                   2.081
+pix_clk   fast    1.110         0.867                   1.470
+apb_pclk  slow    0.982         0.716                   0.889
+apb_pclk  typ     0.627         0.464                   0.578
+apb_pclk  fast    0.417         0.317                   0.396
 ========  ======  ============  ======================  ======================
 
-The means are those of the r31 sign-off, and the register spans those of
-the r31 models. The specification's limit of 3.0 ns at the slow corner is
-not met yet (section 9). At the slow corner of the r31 sign-off, the
-registers at the ports stand within 0.423 ns of the mean for ``pix_clk``
-(limit 0.5 ns) and within 0.055 ns for ``apb_pclk`` (limit 0.6 ns).
+The means are those of the r42 sign-off, and the register spans those of
+the r42 models. The specification limits the insertion delay to 3.0 ns
+at the slow corner. The project's own insertion check takes it at the
+latest register, with the SDC's driver at the clock pin and its derates,
+and on r42 reads 3.451 ns at ``u_feature_accumulator.winner_record_q[51]``
+(3.287 ns without derates). The limit is therefore not met (section 9).
+At the slow corner of the r42 sign-off, the registers at the ports stand
+within 0.277 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
+0.070 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
 ----------------
@@ -190,7 +194,7 @@ delays. Its inputs have no driver, because ``write_timing_model`` counts
 a driving cell into every arc and the top adds its own. With the SDC's
 drivers, the typical model's insertion delay read 0.13 ns longer and its
 clock-to-output 0.15 ns later. These two figures are r13's, because
-neither r28 nor r31 gives such a comparison. A model holds no port delay,
+neither r31 nor r42 gives such a comparison. A model holds no port delay,
 load or derate. The scan ports have no arc in it, since the functional
 mode holds ``scan_en`` at 0.
 
@@ -213,16 +217,16 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 0.768             0.247         H = 1.301             0.416
-slope_ready  C = 5.338             3.367         C = 2.207             0.490
-blob_ready   S = -0.748            0.913         H = 1.227             0.490
-blob out     C = 4.856             2.999         C = 1.743             0.026
-APB in       S = 5.302             4.436         H = 0.229             0.252
-APB out      C = 1.698             10.064        C = 0.549             0.068
+slope in     S = 1.624             0.656         H = 0.795             0.365
+slope_ready  C = 3.852             3.588         C = 1.574             0.414
+blob_ready   S = 0.447             0.983         H = 0.703             0.457
+blob out     C = 3.914             2.676         C = 1.349             0.189
+APB in       S = 4.272             5.496         H = 0.224             0.243
+APB out      C = 1.702             10.030        C = 0.540             0.073
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r31 models (``marabou_dcc_summary.txt``), which
-also lists them port by port, and the margins use the r31 means of
+The arcs are those of the r42 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r42 means of
 section 3.1.
 
 4 Resets
