@@ -287,13 +287,13 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 8,616 flip-flops of r31 are scan flip-flops in eight chains. The
+All 8,616 flip-flops of r42 are scan flip-flops in eight chains. The
 chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
 the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
 last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
 operation.
 
-The chains of r31 are listed below.
+The chains of r42 are listed below.
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
@@ -311,7 +311,7 @@ Chain  Clock     Input        Output        Length
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,201 cycles, 48.0 us. The chains of r31 passed the own shift
+chain takes 1,201 cycles, 48.0 us. The chains of r42 passed the own shift
 simulation of the final netlist, which shifted each ``pix_clk`` chain for
 2,418 cycles.
 
@@ -320,7 +320,7 @@ simulation of the final netlist, which shifted each ``pix_clk`` chain for
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
 section 5.5) and is run through the ``MBIST`` register at 0x030. On the
-final netlist of r31 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+final netlist of r42 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
 the start write to the ``DONE`` read, and each fault injected into a macro
 was reported in that macro's ``FAIL`` bit. The run is followed by the
 memory initialization of 512 cycles, during which ``slope_ready`` stays
@@ -340,7 +340,7 @@ The chip runs it in this order:
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
 initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
-of r31 holds this order. The results are kept until the next start or a
+of r42 holds this order. The results are kept until the next start or a
 pixel reset.
 
 7 Floorplan and supply
@@ -371,74 +371,75 @@ follow-pins and Metal5 straps over the macros' supply pins
 edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
 and the LEF has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents on r31 at the full-load
+The taps are listed below with their currents on r42 at the full-load
 workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    9.97
-VDD   north  880.56      1,924.90    10.17
-VDD   north  1,467.60    1,924.90    10.76
-VDD   south  419.36      10.46       17.66
-VDD   south  1,258.08    10.46       19.79
-VDD   south  2,096.80    10.46       17.00
-VSS   north  293.52      1,914.90    9.30
-VSS   north  880.56      1,914.90    10.71
-VSS   north  1,467.60    1,914.90    10.33
-VSS   south  419.36      20.46       18.65
-VSS   south  1,258.08    20.46       19.62
-VSS   south  2,096.80    20.46       16.76
+VDD   north  293.52      1,924.90    8.91
+VDD   north  880.56      1,924.90    9.12
+VDD   north  1,467.60    1,924.90    9.76
+VDD   south  419.36      10.46       16.50
+VDD   south  1,258.08    10.46       18.22
+VDD   south  2,096.80    10.46       15.75
+VSS   north  293.52      1,914.90    8.29
+VSS   north  880.56      1,914.90    9.59
+VSS   north  1,467.60    1,914.90    9.38
+VSS   south  419.36      20.46       17.39
+VSS   south  1,258.08    20.46       18.06
+VSS   south  2,096.80    20.46       15.55
 ====  =====  ==========  ==========  ============
 
-Each rail takes 85.4 mA in all. The currents come from the own static IR
-analysis of r31 by workload, in which each tap feeds the nearest node of
+Each rail takes 78.3 mA in all. The currents come from the own static IR
+analysis of r42 by workload, in which each tap feeds the nearest node of
 the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
 rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
 load, counted from the taps. The chip's grid must hold the taps within
-the rest of the chip's budget. The drops measured on r31 by the own IR
+the rest of the chip's budget. The drops measured on r42 by the own IR
 analysis are given below for each workload of section 8, with the drop
 that 1.25 times the power would give.
 
 ==========  ====  ===============  ================
 Workload    Net   Worst drop       At 1.25 times
 ==========  ====  ===============  ================
-Full load   VDD   0.43% (5.19 mV)  0.54%
-Full load   VSS   0.41% (4.89 mV)  0.51%
-Half width  VDD   0.24% (2.93 mV)  0.30%
-Half width  VSS   0.23% (2.77 mV)  0.29%
-Idle        VDD   0.08% (0.99 mV)  0.10%
-Idle        VSS   0.07% (0.90 mV)  0.09%
+Full load   VDD   0.38% (4.61 mV)  0.47%
+Full load   VSS   0.37% (4.43 mV)  0.46%
+Half width  VDD   0.21% (2.55 mV)  0.26%
+Half width  VSS   0.21% (2.47 mV)  0.26%
+Idle        VDD   0.08% (0.93 mV)  0.10%
+Idle        VSS   0.07% (0.89 mV)  0.09%
 ==========  ====  ===============  ================
 
-The sign-off's own IR check on r31, over its window of the full load,
-found 0.42% (5.07 mV) on ``VDD`` and 0.40% (4.77 mV) on ``VSS``.
+The sign-off's own IR check on r42, over its window of the full load,
+found 0.37% (4.48 mV) on ``VDD`` and 0.36% (4.31 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload of r31.
+with its parasitics, is given below for each workload of r42.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    102.418     91.284      11.134
-Half width (the same frame, region of       55.614      53.453      2.161
+Full load (dense-dent frame, both lanes)    93.895      82.762      11.134
+Half width (the same frame, region of       50.215      48.055      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      10.691      10.687      0.004
+Idle (configuration written, no frame)      8.535       8.531       0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r31. The
-standard-cell power of the idle run is 11.7% of the full load's and that
-of the half-width run 58.6%. In every run each SRAM was enabled only with
-an access, and 8,526 of the 8,616 flip-flops (99.0%) stand behind clock
-gates. The sign-off's power check on r31 gives 99.91 mW for the full load
-over its own window, of which 10.80 mW is in the SRAMs and 47.40 mW in
-the clock network. Leakage is 0.02 mW.
+These figures come from the own power-ratio script on r42. The SRAM
+figures rest on the kit's Liberty views of the macros and are estimates.
+The standard-cell power of the idle run is 10.3% of the full load's and
+that of the half-width run 58.1%. In every run each SRAM was enabled only
+with an access, and 8,526 of the 8,616 flip-flops (99.0%) stand behind
+clock gates. The sign-off's power check on r42 gives 91.50 mW for the full
+load over its own window, of which 10.79 mW is in the SRAMs and 41.28 mW
+in the clock network. Leakage is 0.02 mW.
 
 9 Open items
 ============
