@@ -444,54 +444,53 @@ in the clock network. Leakage is 0.02 mW.
 9 Open items
 ============
 
-The sign-off command gives SIGNOFF PASS for run r42 (29 checks passed;
-its record was written by the same run). Release 1.0 is still r31, whose
-sign-off ended open. The specification's own targets that the sign-off
-command does not judge are measured by the project's scripts; two of them
-stay open, each on a row of the project's own in ``signoff/pending``, and
-the block therefore does not meet every target of the specification.
+Two targets of the specification that the sign-off command does not judge
+are missed on the project's own checks of r42. Both stand among the
+sign-off's pending misses, so the block passes sign-off but does not meet
+every target of the specification.
+
+The open items are listed below.
 
 ==================================  =========================================  ==========================================
-Item                                State at r42 (r31 in brackets)             Effect on the chip
+Item                                State at r42                               Effect on the chip
 ==================================  =========================================  ==========================================
+Clock insertion delay               Over the limit of 3.0 ns at the slow       The chip balances its registers at the
+                                    corner (section 3.1). The latest           ports to the means of section 3.1, from
+                                    register stands behind a clock leaf        which the port budgets count.
+                                    buffer of the first ECO round
+                                    (``eco_clkbuf_530378``), which adds
+                                    0.20 ns.
 Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
 bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
                                     1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
                                     runs that none of them touches (line-time  Specification*, section 4.5.
-                                    probe on the RTL of 78539fe; unchanged)
-Clock insertion delay               3.451 ns against 3.0 ns at the slow        The chip balances to the block's
-                                    corner (own script, with derates;          insertion delay; section 3.1 gives
-                                    3.287 ns without; r31: 5.139 ns)           r31's figures, which no longer hold.
-Slack                               Closed at sign-off: setup +0.014 ns at     None.
-                                    slow, hold +0.006 ns at fast (r31: setup
-                                    -0.855 ns, hold -0.092 ns)
-Clock-pin slew                      Closed (r31: 158 ps at typical on 4 pins)  None.
-Slew, capacitance, fanout           Closed: no pin over (r31: 403, 12 and 16)  None.
-Antenna, DRC, LVS                   Clean                                      None.
+                                    probe at 0bb3f1b on the RTL of 78539fe.
+                                    It has not run on the RTL of r42, whose
+                                    labeler differs in the order of its
+                                    events.)
 ==================================  =========================================  ==========================================
+
+Release 1.0 (run r31) ended its sign-off open on slack, clock-pin slew and
+the electrical limits. These checks pass on r42, as listed below.
+
+==================================  ==============================  ==============================
+Check                               r42                             r31, release 1.0
+==================================  ==============================  ==============================
+Setup at slow                       +0.014 ns                       -0.855 ns, 52 endpoints
+Hold at fast                        +0.006 ns                       -0.092 ns, 5 endpoints
+Clock-pin slew at typical           140 ps, no pin over 150 ps      158 ps, 4 pins over 150 ps
+Slew, capacitance, fanout at slow   no pin over                     403, 12 and 16 pins over
+Antenna, DRC, LVS                   clean                           clean
+==================================  ==============================  ==============================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, and the sign-off's
 crossing check passed on r31 and r42.
 
-The ECO stage, now the last stage of ``make signoff``, was not part of
-r28. Synthesis, placement and the clock tree of r31 equalled those of
-r28, so the stage's effect shows in the figures of r28 given below,
-against those of r31 in the table above and in sections 3.1 and 8. The
-stage's clock leaf buffers raised the insertion delay while they cut the
-clock-pin slew.
-
-==================================  ==============================
-Check                               r28, without the ECO stage
-==================================  ==============================
-Setup at slow                       -1.366 ns, 57 endpoints
-Hold at slow                        -0.418 ns, 64 endpoints
-Hold at fast                        -0.172 ns, 87 endpoints
-Clock-pin slew at typical           520 ps on 135 pins
-Slew, capacitance, fanout at slow   403, 12 and 16 pins over
-Antenna                             one scan net, Metal2 ratio 261
-                                    against 200
-Port-register skew, ``pix_clk``     0.425 ns
-Clock insertion delay at slow       4.869 ns
-Power at typical (sign-off)         99.10 mW
-==================================  ==============================
+The layout of r42 ends in two ECO rounds on the routed database. The first
+judges the nets that it changes on placement estimates, and the second
+works on sign-off's parasitics of the first round's database. Before them,
+on sign-off's parasitics of the base database, setup was missed by
+0.132 ns on 2 endpoints and hold by 0.112 ns on 24. These figures are the
+ECO stage's own reading in r39, whose base database has the same bits as
+r42's.
