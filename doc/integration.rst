@@ -17,10 +17,11 @@ ECO round at 021af42 and the second ECO round at 46cd9e8. The commits in
 between change only the ECO stages and their settings, none of them an
 input of an earlier stage, so the layout is that of a clean clone of
 46cd9e8. The sign-off command, the project's own checks and
-``make views`` ran at 0c920e0 on the second round's routed database, and
-the sign-off command gave SIGNOFF PASS with 29 checks passed. Where r42
-gives no figure, the figure of an older run is kept and named as that
-run's.
+``make views`` ran at 0c920e0 on the second round's routed database, from
+which the views were written. The sign-off command gave SIGNOFF PASS with
+29 checks passed, and every own check passed except the clock insertion
+delay (section 3.1). Where r42 gives no figure, the figure of an older run
+is kept and named as that run's.
 
 The views are listed below.
 
