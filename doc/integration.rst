@@ -11,8 +11,8 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r42, which is to be release
-1.1. It was built in a clean clone, the base stages at a0f71c6, the first
+The figures of this document come from run r42, which is release 1.1.
+It was built in a clean clone, the base stages at a0f71c6, the first
 ECO round at 021af42 and the second ECO round at 46cd9e8. The commits in
 between change only the ECO stages and their settings, none of them an
 input of an earlier stage, so the layout is that of a clean clone of
@@ -20,8 +20,11 @@ input of an earlier stage, so the layout is that of a clean clone of
 ``make views`` ran at 0c920e0 on the second round's routed database, from
 which the views were written. The sign-off command gave SIGNOFF PASS with
 29 checks passed, and every own check passed except the clock insertion
-delay (section 3.1). Where r42 gives no figure, the figure of an older run
-is kept and named as that run's.
+delay (section 3.1). The release run of the sign-off command
+(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``) then
+gave SIGNOFF PASS on the same database, with its record check passed
+against r42's figures. Where r42 gives no figure, the figure of an older
+run is kept and named as that run's.
 
 The views are listed below.
 
