@@ -1,0 +1,98 @@
+==============================================
+r44 and r46 Clock insertion on r42's tree
+==============================================
+
+1 Where the delay is
+====================
+
+r42 misses the insertion target by 0.451 ns (3.451 ns against 3.0 ns at
+slow, own script on the flow's parasitics of the final database). The
+latencies of its 8,420 ``pix_clk`` registers were read from the same
+database, and those of the tree stage's database on placement estimates,
+as counts in 0.1 ns bins (a scratch copy of the own script, which also
+walked each late register's clock path).
+
+The distribution is given below.
+
+=========  ============================  ============================
+Bin (ns)   r42 tree stage (estimate)     r42 final (extracted)
+=========  ============================  ============================
+2.2        0                             7
+2.3        0                             197
+2.4        0                             838
+2.5        45                            2,974
+2.6        201                           1,886
+2.7        1,467                         1,600
+2.8        3,448                         793
+2.9        2,015                         90
+3.0        1,207                         15
+3.1        55                            33
+3.2        0                             3
+3.4        0                             2
+=========  ============================  ============================
+
+At the tree stage the latest registers lie in the lanes' and the pixel
+register file's gated subtrees, within 0.6 ns of each other. After
+routing, the bulk reads earlier and three gated subtrees form the tail:
+the accumulator's winner and history records (``u_winner_gate``,
+``u_history1_gate``) and the capture registers of ``u_row1_lo``. Their
+routed leaf wires are slower than the estimate (0.07 to 0.14 ns a hop in
+the winner subtree). Every late register stands behind delay buffers of
+the tree builder's latency balancing (CTS-0036: 182 on ``pix_clk``),
+which padded these branches at the tree stage: 0.52 ns ahead of the
+winner gate, 0.58 ns ahead of the ``u_row1_lo`` capture gate, and 1.40 ns
+on the path to ``u_feature0.a_read_q``. The two latest registers also
+stand behind a first-round ECO clock leaf buffer (0.20 ns), and the
+history records behind another (0.17 ns).
+
+2 r44: delay buffer derate
+==========================
+
+r44a and r44b built the tree again on r42's placement with
+``-delay_buffer_derate 0.5`` and ``0`` in ``CTS_ARGS``. Both inserted
+the same 182 delay buffers on ``pix_clk`` (CTS-0036), and their tree
+stages gave the same latencies, repairs and hold buffers (1,761) as r42.
+The derate does not reach this OpenROAD's latency balancing, so it
+offers no handle on the padding.
+
+3 r46: taking delay buffers out on the routed database
+======================================================
+
+A scratch session on r42's final database, with sign-off's parasitics of
+each corner (these read the latest register at 3.601 ns, 0.15 ns above
+the own script), took delay buffers out of the clock paths of the latest
+registers, one at a time and nearest to the register first, while the
+latest register was over 3.0 ns. A buffer was taken out only where no
+register below it then came earlier than the earliest register of the
+whole tree (2.357 ns), so that the spread of the tree did not widen. The
+edits were made with OpenSTA's netlist commands inside an incremental
+global route, which worked (``remove_buffers`` stopped with EST-0104 on
+the mixed parasitics).
+
+The result is given below.
+
+==================================  ==================  ==================
+Figure, sign-off's parasitics       r42                 after 9 removals
+==================================  ==================  ==================
+Latest register (slow)              3.601 ns            3.324 ns
+99th percentile                     3.056 ns            2.937 ns
+Earliest register                   2.357 ns            2.357 ns
+Setup misses at slow                0                   0
+Hold at fast, before repair         met                 -0.074 ns, 9
+==================================  ==================  ==================
+
+The latest register is then ``history1_record_q[111]``, whose remaining
+delay buffers feed 1,781 registers that would come earlier than the
+tree's earliest. About 3.17 ns on the own script's parasitics is the most
+this rule reaches, so the step was not added to the second ECO round.
+
+4 What follows
+==============
+
+The tail comes from routing, after the tree builder has balanced on
+estimates. The next full run should attack it where it forms: clock nets
+routed on the upper layers (Metal4 and Metal5), and clock leaf nets split
+by a clone of their driver instead of a series buffer in the ECO rounds
+(0.17 to 0.20 ns on the two latest groups). Combined with the delay buffer
+step of section 3, the estimate is about 3.0 ns on the own script, too
+close to the target to count on without a run.
