@@ -273,8 +273,16 @@ gated-flops: eco2
 utilization: place
 	openroad -python -exit -no_splash scripts/power/utilization.py $(RESULTS)/3_place.odb
 
-clock-insertion: eco2
-	INSERTION_ODB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL)/6_final.spef \
+# Sign-off's slow corner carries the extraction's maximum RC, which the
+# flow's own SPEF does not: on r42's final database the latest register
+# read 3.451 ns on the flow's SPEF and 3.601 ns on sign-off's. The insertion
+# check reads sign-off's, extracted from the final database.
+FINAL_PARASITICS := $(WORK_HOME)/final_parasitics
+$(FINAL_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FINAL)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D variant=eco2 --only parasitics --out $(FINAL_PARASITICS) -j $(NUM_CORES)
+
+clock-insertion: eco2 $(FINAL_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	INSERTION_ODB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 	    openroad -exit -no_splash -threads 3 scripts/power/clock_insertion.tcl
 
 # Each of the six checks must reject its broken input. The IR case reads the

@@ -151,8 +151,9 @@ The means are those of the r42 sign-off, and the register spans those of
 the r42 models. The specification limits the insertion delay to 3.0 ns
 at the slow corner. The project's own insertion check takes it at the
 latest register, with the SDC's driver at the clock pin and its derates,
-and on r42 reads 3.451 ns at ``u_feature_accumulator.winner_record_q[51]``
-(3.287 ns without derates). The limit is therefore not met (section 9).
+and sign-off's slow parasitics, with their maximum RC. On r42 it reads
+3.601 ns at ``u_feature_accumulator.winner_record_q[51]`` (3.430 ns
+without derates). The limit is therefore not met (section 9).
 At the slow corner of the r42 sign-off, the registers at the ports stand
 within 0.277 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
 0.070 ns for ``apb_pclk`` (limit 0.6 ns).

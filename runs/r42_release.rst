@@ -51,6 +51,6 @@ fast, cell area 1,123,900 um2, power 91.50 mW on the workload at typical.
 The release bars pass, but two targets of the specification that the
 command does not judge stay missed on the project's own checks and stand
 as the project's rows of ``signoff/pending``: the clock insertion delay
-(3.451 ns against 3.0 ns at slow) and the line time within the run-density
+(3.601 ns against 3.0 ns at slow on sign-off's slow parasitics) and the line time within the run-density
 bound. The DRC check notes that the kit's extra rules and the density
 rules were not run for a release of this size.

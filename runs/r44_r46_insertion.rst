@@ -5,8 +5,10 @@ r44 and r46 Clock insertion on r42's tree
 1 Where the delay is
 ====================
 
-r42 misses the insertion target by 0.451 ns (3.451 ns against 3.0 ns at
-slow, own script on the flow's parasitics of the final database). The
+r42 misses the insertion target by 0.601 ns (3.601 ns against 3.0 ns at
+slow, own script on sign-off's slow parasitics of the final database;
+3.451 ns on the flow's own SPEF, which lacks the extraction's maximum RC
+of the slow corner and which the earlier runs' figures read). The
 latencies of its 8,420 ``pix_clk`` registers were read from the same
 database, and those of the tree stage's database on placement estimates,
 as counts in 0.1 ns bins (a scratch copy of the own script, which also
@@ -15,7 +17,7 @@ walked each late register's clock path).
 The distribution is given below.
 
 =========  ============================  ============================
-Bin (ns)   r42 tree stage (estimate)     r42 final (extracted)
+Bin (ns)   r42 tree stage (estimate)     r42 final (flow's SPEF)
 =========  ============================  ============================
 2.2        0                             7
 2.3        0                             197
@@ -59,8 +61,7 @@ offers no handle on the padding.
 ======================================================
 
 A scratch session on r42's final database, with sign-off's parasitics of
-each corner (these read the latest register at 3.601 ns, 0.15 ns above
-the own script), took delay buffers out of the clock paths of the latest
+each corner (the latest register at 3.601 ns, as in the own script), took delay buffers out of the clock paths of the latest
 registers, one at a time and nearest to the register first, while the
 latest register was over 3.0 ns. A buffer was taken out only where no
 register below it then came earlier than the earliest register of the
@@ -83,8 +84,8 @@ Hold at fast, before repair         met                 -0.074 ns, 9
 
 The latest register is then ``history1_record_q[111]``, whose remaining
 delay buffers feed 1,781 registers that would come earlier than the
-tree's earliest. About 3.17 ns on the own script's parasitics is the most
-this rule reaches, so the step was not added to the second ECO round.
+tree's earliest. This is the most the rule reaches, so the step was not
+added to the second ECO round.
 
 4 What follows
 ==============
@@ -94,5 +95,6 @@ estimates. The next full run should attack it where it forms: clock nets
 routed on the upper layers (Metal4 and Metal5), and clock leaf nets split
 by a clone of their driver instead of a series buffer in the ECO rounds
 (0.17 to 0.20 ns on the two latest groups). Combined with the delay buffer
-step of section 3, the estimate is about 3.0 ns on the own script, too
-close to the target to count on without a run.
+step of section 3, the estimate is about 3.15 ns, still over the target.
+The tree itself has to come out shorter, with the gated subtrees built
+for the routed wire.
