@@ -60,9 +60,10 @@ $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
 $(STAMPS)/final.sha256: $(STAMPS)/route.sha256 FORCE
 	@$(STAMP) $@ --files $<
 
+ECO_FILES := flow/eco_common.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+
 $(STAMPS)/eco.sha256: $(STAMPS)/final.sha256 FORCE
-	@$(STAMP) $@ --files $< flow/eco.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml \
-	    --values "$(ECO_SETTINGS)"
+	@$(STAMP) $@ --files $< flow/eco.tcl $(ECO_FILES) --values "$(ECO_SETTINGS)"
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -99,7 +100,6 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 # round's database is the final one: sign-off, the own checks of the final
 # netlist and the views read it (FINAL).
 ECO_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco
-ECO_PARASITICS := $(WORK_HOME)/eco_parasitics
 # The net limit is 2% of the nets. On r27d the repair touched 852 (85 clock
 # leaf buffers, 228 hold buffers, 59 setup edits), over the 1% set on r13.
 ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
@@ -107,33 +107,36 @@ ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2
                   ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
                   ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
 
+# A round: sign-off's parasitics of the variant before it, the round's
+# script on that variant's results, then the flow's report and GDS.
+# Arguments: variant before, its results, this variant, script, log name,
+# settings.
+define eco_round
+	signoff run signoff/$(DESIGN).toml -D variant=$(1) --only parasitics --out $(WORK_HOME)/$(3)_parasitics -j $(NUM_CORES)
+	$(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/$(4) RUN_LOG_NAME_STEM=$(5) \
+	    ECO_INPUT=$(2) ECO_SPEF_DIR=$(WORK_HOME)/$(3)_parasitics/parasitics $(6)
+	$(ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
+endef
+
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -D variant=base --only parasitics --out $(ECO_PARASITICS) -j $(NUM_CORES)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$(RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ECO_SETTINGS)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_round,$(FLOW_VARIANT),$(RESULTS),eco,eco.tcl,5_4_eco,$(ECO_SETTINGS))
 
 # The second round touches only the clock pins, drivers and SRAM pins over
 # their slew limits and the setup and hold endpoints within its margins; on
 # r41c that was 3 clock pins, 13 slew pins and one setup endpoint.
 ECO2_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco2
-ECO2_PARASITICS := $(WORK_HOME)/eco2_parasitics
 FINAL           := $(ECO2_RESULTS)
 ECO2_SETTINGS   := ECO_NET_LIMIT=300 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer \
-                   ECO_HOLD_MARGIN=0.02 ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 \
-                   ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
+                   ECO_HOLD_MARGIN=0.02 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 \
+                   ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
 
 $(STAMPS)/eco2.sha256: $(STAMPS)/eco.sha256 FORCE
-	@$(STAMP) $@ --files $< flow/eco_final.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml \
-	    --values "$(ECO2_SETTINGS)"
+	@$(STAMP) $@ --files $< flow/eco_final.tcl $(ECO_FILES) --values "$(ECO2_SETTINGS)"
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2.sha256 | $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -D variant=eco --only parasitics --out $(ECO2_PARASITICS) -j $(NUM_CORES)
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_5_eco_final \
-	    ECO_INPUT=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO2_PARASITICS)/parasitics $(ECO2_SETTINGS)
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(call eco_round,eco,$(ECO_RESULTS),eco2,eco_final.tcl,5_5_eco_final,$(ECO2_SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Hand-off views

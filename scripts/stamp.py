@@ -24,8 +24,10 @@ def main():
     digest = hashlib.sha256()
     for value in options.values:
         digest.update(b"value\0" + value.encode() + b"\0")
+    # Names count from the project's root, so that a checkout elsewhere
+    # gives the same stamps.
     for path in sorted(set(options.files)):
-        digest.update(b"file\0" + path.encode() + b"\0")
+        digest.update(b"file\0" + os.path.relpath(path).encode() + b"\0")
         if not os.path.isfile(path):
             sys.exit(f"stamp.py: missing input {path}")
         with open(path, "rb") as handle:
