@@ -1,5 +1,5 @@
 ==============================================
-r44 and r46 Clock insertion on r42's tree
+r44 to r47 Clock insertion
 ==============================================
 
 1 Where the delay is
@@ -87,14 +87,49 @@ delay buffers feed 1,781 registers that would come earlier than the
 tree's earliest. This is the most the rule reaches, so the step was not
 added to the second ECO round.
 
-4 What follows
+4 r47: clock nets on Metal4 and Metal5
+======================================
+
+On r42's routed database 84% of the clock wire lies on Metal2 and
+Metal3, whose resistance is two to four times that of Metal4 and Metal5
+(the three late subtrees have 60 to 66% there). Two scratch global routes
+of r42's tree database (``pin_access``, ``global_route`` as the flow runs
+it, then ``estimate_parasitics -global_routing`` and the latencies at
+slow) compared the flow's layers with clock nets held to Metal4 and
+Metal5. r47 then built the tree again in a clean clone of the
+``clock-layers`` change (3bbc87a: clock nets on Metal4 and Metal5, and the
+tree's clock wire estimated as those layers) and was judged the same way
+after its global-route stage.
+
+The figures are given below.
+
+==============================  ===============  ===============  ===============
+Figure                          r42 tree,        r42 tree,        r47 tree,
+                                Metal2 to 5      Metal4 and 5     Metal4 and 5
+==============================  ===============  ===============  ===============
+Latest register at the route    3.756 ns         3.289 ns         3.151 ns
+Median register                 3.132 ns         2.786 ns         2.771 ns
+99th percentile                 3.450 ns         3.071 ns         3.108 ns
+Winner records, latest          3.756 ns         3.287 ns         3.151 ns
+Overflow                        0                0                0
+Metal4 / Metal5 use             13.3% / 10.4%    14.3% / 11.6%    about the same
+Delay buffers on ``pix_clk``    182              182              160
+Hold buffers at the tree        1,761            1,761            816
+Setup after the route's repair  +0.049 ns        \-               +0.060 ns
+==============================  ===============  ===============  ===============
+
+r42's global-route estimate of 3.756 ns came out as 3.601 ns at sign-off,
+so r47's 3.151 ns would land near 3.0 ns if the same offset holds. The
+winner records stay the latest subtree. r47 went no further than the
+global route.
+
+5 What follows
 ==============
 
 The tail comes from routing, after the tree builder has balanced on
-estimates. The next full run should attack it where it forms: clock nets
-routed on the upper layers (Metal4 and Metal5), and clock leaf nets split
-by a clone of their driver instead of a series buffer in the ECO rounds
-(0.17 to 0.20 ns on the two latest groups). Combined with the delay buffer
-step of section 3, the estimate is about 3.15 ns, still over the target.
-The tree itself has to come out shorter, with the gated subtrees built
-for the routed wire.
+estimates, and most of it from the clock wire's layers. The clock-layers
+change goes into the next full run. It leaves about 0.15 ns of the winner
+records' subtree over the bulk, and first-round clock leaf buffers in
+series add 0.17 to 0.20 ns on two groups. Splitting such leaf nets by a
+clone of their driver instead, and the delay buffer step of section 3,
+are the next steps if that run still misses the target.
