@@ -17,7 +17,9 @@ set_layer_rc -layer Metal5  -resistance 7.86659E-04 -capacitance 9.86046E-05
 
 # Estimates without a layer
 set_wire_rc -signal -resistance 2.38348E-03 -capacitance 1.99033E-04
-set_wire_rc -clock  -resistance 2.85893E-03 -capacitance 1.66534E-04
+# Clock wires are estimated as the mean of Metal4 and Metal5, where they are
+# routed, so that the tree is balanced for the wire it gets.
+set_wire_rc -clock  -resistance 7.56399E-04 -capacitance 1.44814E-04
 
 # Vias, in kohm a cut
 set_layer_rc -via Via1    -resistance 2.0E-02
