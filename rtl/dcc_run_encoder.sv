@@ -25,6 +25,7 @@ module dcc_run_encoder #(
   output logic [10:0]         run_last,
   output logic [26:0]         run_sum,
   output logic [15:0]         run_peak,
+  output logic [10:0]         run_floor,
 
   output logic                advance,
   output logic                advance_plan
@@ -240,6 +241,11 @@ module dcc_run_encoder #(
     run_sum_q   <= sum;
     run_peak_q  <= peak;
   end
+
+  // Every run still to be queued in this row starts at or after this column.
+  // It is 0 from a row end until the next row's first group, so that it never
+  // passes the labeler a column of the row before.
+  assign run_floor = row_start_q ? 11'd0 : (run_open_q ? run_first_q : column_q);
 
   // ---------------------------------------------------------------------------
   // Output queue and advance

@@ -15,6 +15,7 @@ module dcc_run_labeler (
   input  logic [10:0] run_last,
   input  logic [26:0] run_sum,
   input  logic [15:0] run_peak,
+  input  logic [10:0] run_floor,
 
   output logic        ev_valid,
   input  logic        ev_ready,
@@ -145,6 +146,7 @@ module dcc_run_labeler (
   logic [15:0] write2_data_q;
 
   // walk
+  logic [10:0] floor_q;
   logic        best_valid_q;
   logic [8:0]  best_q;
   logic        new_wait_q;
@@ -328,6 +330,12 @@ module dcc_run_labeler (
 
   logic        after_present;
   logic [10:0] after_first;
+  logic [10:0] after_last;
+  logic [1:0]  after_state;
+  logic [8:0]  after_root;
+
+  logic        third_present;
+  logic [10:0] third_first;
 
   assign head_present  = (win_count_q != 4'd0);
   assign head_first    = slot_first_q[win_head_q];
@@ -336,6 +344,11 @@ module dcc_run_labeler (
   assign head_root     = slot_root_q[win_head_q];
   assign after_present = (win_count_q >= 4'd2);
   assign after_first   = slot_first_q[win_head_q + 3'd1];
+  assign after_last    = slot_last_q[win_head_q + 3'd1];
+  assign after_state   = slot_state_q[win_head_q + 3'd1];
+  assign after_root    = slot_root_q[win_head_q + 3'd1];
+  assign third_present = (win_count_q >= 4'd3);
+  assign third_first   = slot_first_q[win_head_q + 3'd2];
 
   // ---------------------------------------------------------------------------
   // Walk
@@ -349,9 +362,11 @@ module dcc_run_labeler (
   logic        root_below_best;
   logic        merge_need;
   logic        cam_space;
+  logic        idle_skip;
   logic        touch_step;
   logic        skip_step;
   logic        pop;
+  logic        pop_pair;
   logic        merge_fire;
   logic [8:0]  merge_loser;
   logic [8:0]  merge_winner;
@@ -381,16 +396,19 @@ module dcc_run_labeler (
   assign merge_need      = head_has_root && best_valid_q && (head_root != best_q);
   assign cam_space       = (cam_count_q != MERGES[2:0]);
 
-  assign touch_step = walk_on && head_present && head_touch && (head_state == SLOT_DONE)
-                   && (!merge_need || cam_space);
-  assign skip_step  = walk_on && head_present && head_skip;
-  assign pop        = skip_step || (touch_step && !head_keep);
-  assign merge_fire = touch_step && merge_need;
+  // With no run waiting, a previous run that ends before the encoder's floor
+  // column can touch no run still to come and is passed at once. The floor
+  // is registered, so it lags the encoder by one cycle and stays a bound.
+  assign idle_skip = walking && !run_valid && head_present
+                  && (({1'b0, head_last} + 12'd1) < {1'b0, floor_q});
 
   // Compare and select of the smallest root. Held roots are kept canonical
   // by every merge, so the head root needs no further forwarding here.
-  assign merge_loser  = root_below_best ? best_q : head_root;
-  assign merge_winner = root_below_best ? head_root : best_q;
+  logic [8:0] single_loser;
+  logic [8:0] single_winner;
+
+  assign single_loser  = root_below_best ? best_q : head_root;
+  assign single_winner = root_below_best ? head_root : best_q;
 
   always_comb begin
     best_next_valid = best_valid_q;
@@ -403,6 +421,64 @@ module dcc_run_labeler (
     end
   end
 
+  // Pair step
+  // The head and the previous run after it are passed together when the run
+  // touches both and the two add one merge at most. Each choice below comes
+  // from registers, and the run's columns only pick the step.
+  logic        after_touch;
+  logic        after_keep;
+  logic        after_has_root;
+  logic        third_beyond;
+  logic        pair_one_root;
+  logic [8:0]  pair_root;
+  logic        pair_allowed;
+  logic        pair_x_valid;
+  logic [8:0]  pair_x;
+  logic        pair_y_valid;
+  logic [8:0]  pair_y;
+  logic        pair_y_below;
+  logic        pair_merge_need;
+  logic [8:0]  pair_loser;
+  logic [8:0]  pair_winner;
+  logic        pair_best_valid;
+  logic [8:0]  pair_best;
+  logic        pair_step;
+
+  assign after_touch    = ({1'b0, after_first} <= ({1'b0, run_last} + 12'd1));
+  assign after_keep     = (after_last > run_last);
+  assign after_has_root = (after_root != 9'd0);
+  assign third_beyond   = third_present ? ({1'b0, third_first} > ({1'b0, run_last} + 12'd1))
+                                        : ((win_count_q == 4'd2) && fetch_all_done);
+
+  assign pair_one_root = !head_has_root || !after_has_root || (head_root == after_root);
+  assign pair_root     = head_has_root ? head_root : after_root;
+  assign pair_allowed  = pair_one_root || !best_valid_q;
+
+  assign pair_x_valid    = best_valid_q || head_has_root;
+  assign pair_x          = best_valid_q ? best_q : head_root;
+  assign pair_y_valid    = best_valid_q ? (head_has_root || after_has_root) : after_has_root;
+  assign pair_y          = best_valid_q ? pair_root : after_root;
+  assign pair_y_below    = (pair_y < pair_x);
+  assign pair_merge_need = pair_x_valid && pair_y_valid && (pair_x != pair_y);
+  assign pair_loser      = pair_y_below ? pair_x : pair_y;
+  assign pair_winner     = pair_y_below ? pair_y : pair_x;
+  assign pair_best_valid = pair_x_valid || pair_y_valid;
+  assign pair_best       = (pair_y_valid && (!pair_x_valid || pair_y_below)) ? pair_y : pair_x;
+
+  assign pair_step = walk_on && head_present && head_touch && !head_keep && (head_state == SLOT_DONE)
+                  && after_present && after_touch && (after_state == SLOT_DONE)
+                  && pair_allowed && (!pair_merge_need || cam_space);
+
+  assign touch_step = walk_on && head_present && head_touch && (head_state == SLOT_DONE)
+                   && (!merge_need || cam_space) && !pair_step;
+  assign skip_step  = walk_on && head_present && head_skip;
+  assign pop        = skip_step || idle_skip || (touch_step && !head_keep) || pair_step;
+  assign pop_pair   = pair_step && !after_keep;
+  assign merge_fire = (touch_step && merge_need) || (pair_step && pair_merge_need);
+
+  assign merge_loser  = pair_step ? pair_loser : single_loser;
+  assign merge_winner = pair_step ? pair_winner : single_winner;
+
   assign fetch_all_done = (fetch_ptr_q >= prev_count_q) && !fetch1_valid_q && !fetch2_valid_q;
 
   // The previous run after the head lies beyond the run, or none is left.
@@ -412,14 +488,16 @@ module dcc_run_labeler (
 
   // A run ends its walk at the first previous run beyond it, after the last
   // previous run, or on a previous run that reaches past it. A touched head
-  // with nothing more to touch behind it ends the walk in the same step.
+  // or pair with nothing more to touch behind it ends the walk in the same
+  // step.
   assign run_end_point = walk_on
                       && ((!head_present && fetch_all_done)
                        || (head_present && !head_skip && !head_touch)
-                       || (touch_step && (head_keep || after_beyond)));
+                       || (touch_step && (head_keep || after_beyond))
+                       || (pair_step && (after_keep || third_beyond)));
 
-  assign final_valid = touch_step ? best_next_valid : best_valid_q;
-  assign final_label = touch_step ? best_next : best_q;
+  assign final_valid = pair_step ? pair_best_valid : (touch_step ? best_next_valid : best_valid_q);
+  assign final_label = pair_step ? pair_best : (touch_step ? best_next : best_q);
 
   // A place in the commit queue is judged on its registered count, so a run
   // that the queue will take waits for no write decision of this cycle.
@@ -429,7 +507,6 @@ module dcc_run_labeler (
   assign finalize_new  = finalize && !final_valid && (queue_count_q != 3'd0);
   assign finalize_drop = finalize && !final_valid && (queue_count_q == 3'd0);
   assign new_wait      = run_end_point && !final_valid && (queue_count_q == 3'd0) && !scan_exhausted;
-
   // ---------------------------------------------------------------------------
   // Row end
   // ---------------------------------------------------------------------------
@@ -1042,8 +1119,8 @@ module dcc_run_labeler (
     end
     else begin
       win_tail_q  <= win_tail_q + {2'b00, push0} + {2'b00, push1};
-      win_head_q  <= win_head_q + {2'b00, pop};
-      win_count_q <= win_count_q + {3'b000, push0} + {3'b000, push1} - {3'b000, pop};
+      win_head_q  <= win_head_q + {2'b00, pop} + {2'b00, pop_pair};
+      win_count_q <= win_count_q + {3'b000, push0} + {3'b000, push1} - {3'b000, pop} - {3'b000, pop_pair};
     end
   end
 
@@ -1055,11 +1132,17 @@ module dcc_run_labeler (
   // lookups and scans are cancelled. Sweep reads always complete.
   logic kill_read1;
   logic keep_issue;
+  logic issue_dropped;
+  logic read1_dropped;
 
-  assign keep_issue = read_issue && !(closing && (read_kind != READ_SWEEP))
-                   && !(pop && grant_lookup && (lookup_slot == win_head_q));
-  assign kill_read1 = (closing && (read1_kind_q != READ_SWEEP))
-                   || (pop && (read1_kind_q == READ_LOOKUP) && (read1_slot_q == win_head_q));
+  assign issue_dropped = (pop && (lookup_slot == win_head_q))
+                      || (pop_pair && (lookup_slot == win_head_q + 3'd1));
+  assign read1_dropped = (pop && (read1_slot_q == win_head_q))
+                      || (pop_pair && (read1_slot_q == win_head_q + 3'd1));
+  assign keep_issue    = read_issue && !(closing && (read_kind != READ_SWEEP))
+                      && !(grant_lookup && issue_dropped);
+  assign kill_read1    = (closing && (read1_kind_q != READ_SWEEP))
+                      || ((read1_kind_q == READ_LOOKUP) && read1_dropped);
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1101,6 +1184,15 @@ module dcc_run_labeler (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
+      floor_q <= 11'd0;
+    end
+    else begin
+      floor_q <= run_floor;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       best_valid_q <= 1'b0;
       best_q       <= 9'd0;
       new_wait_q   <= 1'b0;
@@ -1113,6 +1205,10 @@ module dcc_run_labeler (
       new_wait_q <= new_wait;
       if (finalize) begin
         best_valid_q <= 1'b0;
+      end
+      else if (pair_step) begin
+        best_valid_q <= pair_best_valid;
+        best_q       <= pair_best;
       end
       else if (touch_step) begin
         best_valid_q <= best_next_valid;

@@ -138,6 +138,7 @@ module marabou_dcc #(
   logic [10:0]           run_last;
   logic [26:0]           run_sum;
   logic [15:0]           run_peak;
+  logic [10:0]           run_floor;
 
   logic                  ev_valid;
   logic                  ev_ready;
@@ -308,6 +309,7 @@ module marabou_dcc #(
     .run_last        (run_last),
     .run_sum         (run_sum),
     .run_peak        (run_peak),
+    .run_floor       (run_floor),
     .advance         (advance),
     .advance_plan    (advance_plan)
   );
@@ -328,6 +330,7 @@ module marabou_dcc #(
     .run_last      (run_last),
     .run_sum       (run_sum),
     .run_peak      (run_peak),
+    .run_floor     (run_floor),
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
     .ev_type       (ev_type),

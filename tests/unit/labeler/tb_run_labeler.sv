@@ -27,6 +27,7 @@ module tb_run_labeler;
   logic [10:0] run_last;
   logic [26:0] run_sum;
   logic [15:0] run_peak;
+  logic [10:0] run_floor;
   logic        ev_valid;
   logic        ev_ready;
   logic [1:0]  ev_type;
@@ -55,6 +56,7 @@ module tb_run_labeler;
     .run_last      (run_last),
     .run_sum       (run_sum),
     .run_peak      (run_peak),
+    .run_floor     (run_floor),
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
     .ev_type       (ev_type),
@@ -135,6 +137,7 @@ module tb_run_labeler;
     run_last       = 11'd0;
     run_sum        = 27'd0;
     run_peak       = 16'd0;
+    run_floor      = 11'd0;
     ev_ready       = 1'b0;
     init_start     = 1'b0;
     index          = 0;
@@ -223,6 +226,16 @@ module tb_run_labeler;
         else if (!random_percent(valid_gap)) begin
           present(index);
         end
+      end
+
+      // Floor column as the encoder gives it: at most the first column of
+      // the next run of the row, here lowered by a random amount, and 0
+      // ahead of a row or frame end.
+      run_floor = 11'd0;
+      if ((tokens[index][79:78] != 2'b11) && (tokens[index][77:76] == 2'd0)) begin
+        int lowered;
+        lowered   = int'(tokens[index][64:54]) - ($urandom_range(3) == 0 ? int'($urandom_range(40)) : 0);
+        run_floor = (lowered > 0) ? 11'(lowered) : 11'd0;
       end
     end
 
