@@ -54,6 +54,7 @@ module dcc_feature_accumulator (
   logic       ev_ready_q;
   logic       accept;
   logic       accept_pair;
+  logic       accept_fast;
   logic       accept_close;
   logic [1:0] close_count_q;
   logic [1:0] close_count_next;
@@ -61,8 +62,21 @@ module dcc_feature_accumulator (
 
   assign ev_ready     = ev_ready_q;
   assign accept       = ev_valid && ev_ready_q;
-  assign accept_pair  = accept && ((ev_type == EV_MERGE) || ((ev_type == EV_ADD) && (ev_other != 9'd0)));
-  assign accept_close = accept && (ev_type == EV_CLOSE);
+  // An ADD that names a loser right behind an update of its own label takes
+  // the label's record from the write history and reads only the loser's,
+  // so it needs one cycle.
+  logic stage2_valid_q;
+  logic stage2_pair_q;
+  logic [1:0] stage2_type_q;
+  logic [8:0] stage2_label_q;
+  logic named_loser;
+  logic behind_update;
+
+  assign named_loser   = (ev_type == EV_ADD) && (ev_other != 9'd0);
+  assign behind_update = stage2_valid_q && !stage2_type_q[1] && (stage2_label_q == ev_label);
+  assign accept_fast   = accept && named_loser && behind_update;
+  assign accept_pair   = accept && ((ev_type == EV_MERGE) || named_loser) && !accept_fast;
+  assign accept_close  = accept && (ev_type == EV_CLOSE);
 
   // Closes in flight and queued records share two places. Any event may be a
   // CLOSE, so every event waits while both are taken.
@@ -93,10 +107,7 @@ module dcc_feature_accumulator (
   // Stage 2, first read in flight
   // ---------------------------------------------------------------------------
 
-  logic        stage2_valid_q;
-  logic        stage2_pair_q;
-  logic [1:0]  stage2_type_q;
-  logic [8:0]  stage2_label_q;
+  logic        stage2_fast_q;
   logic [8:0]  stage2_other_q;
   logic [10:0] stage2_row_q;
   logic [10:0] stage2_first_q;
@@ -123,6 +134,7 @@ module dcc_feature_accumulator (
 
   always_ff @(posedge stage2_clk) begin
     stage2_pair_q  <= accept_pair;
+    stage2_fast_q  <= accept_fast;
     stage2_type_q  <= ev_type;
     stage2_label_q <= ev_label;
     stage2_other_q <= ev_other;
@@ -140,6 +152,7 @@ module dcc_feature_accumulator (
   logic        stage3_valid_q;
   logic        stage3_second_q;
   logic        stage3_pair_q;
+  logic        stage3_fast_q;
   logic [1:0]  stage3_type_q;
   logic [8:0]  stage3_label_q;
   logic [11:0] stage3_area_q;
@@ -189,6 +202,7 @@ module dcc_feature_accumulator (
 
   always_ff @(posedge stage3_clk) begin
     stage3_pair_q  <= stage2_pair_q;
+    stage3_fast_q  <= stage2_fast_q;
     stage3_type_q  <= stage2_type_q;
     stage3_label_q <= stage2_label_q;
     stage3_area_q  <= {1'b0, stage2_last_q} - {1'b0, stage2_first_q} + 12'd1;
@@ -214,10 +228,10 @@ module dcc_feature_accumulator (
   logic [31:0]            write_word  [4];
 
   // The first read goes out in the cycle of acceptance, the loser's read of a
-  // MERGE one cycle later from stage 2.
+  // MERGE one cycle later from stage 2. A one-cycle ADD reads its loser first.
   assign loser_read    = stage2_valid_q && stage2_pair_q;
   assign read_issue    = loser_read || (accept && (ev_type != EV_NEW));
-  assign read_label    = loser_read ? stage2_other_q : ev_label;
+  assign read_label    = loser_read ? stage2_other_q : (accept_fast ? ev_other : ev_label);
   assign write_request = stage3_new || (stage3_add && !stage3_pair_q) || merge_second;
   assign write_label   = stage3_label_q;
 
@@ -383,6 +397,7 @@ module dcc_feature_accumulator (
   logic [RECORD_BITS-1:0] forward_record;
   logic [RECORD_BITS-1:0] run_record;
   logic [RECORD_BITS-1:0] operand_record;
+  logic [RECORD_BITS-1:0] third_record;
   logic [RECORD_BITS-1:0] combined_record;
   logic [RECORD_BITS-1:0] winner_record_q;
   logic                   winner_clk;
@@ -412,37 +427,88 @@ module dcc_feature_accumulator (
     winner_record_q <= stage3_add ? combined_record : forward_record;
   end
 
-  assign operand_record = stage3_second_q ? winner_record_q : run_record;
+  // A one-cycle ADD folds the loser's record, its label's record from
+  // history 1 and the run. Any other event folds two, with a third operand
+  // that changes no field.
+  localparam logic [RECORD_BITS-1:0] NO_RECORD = {23'd0, 32'd0, 16'd0, 11'd0, 11'h7FF, 11'd0, 11'h7FF};
+
+  assign operand_record = stage3_fast_q ? history1_record_q
+                        : (stage3_second_q ? winner_record_q : run_record);
+  assign third_record   = stage3_fast_q ? run_record : NO_RECORD;
+
+  function automatic logic [15:0] largest(input logic [15:0] a, input logic [15:0] b,
+                                          input logic [15:0] c);
+    logic b_over_a;
+    logic c_over_a;
+    logic c_over_b;
+    b_over_a = (b > a);
+    c_over_a = (c > a);
+    c_over_b = (c > b);
+    if (c_over_a && c_over_b) begin
+      return c;
+    end
+    return b_over_a ? b : a;
+  endfunction
+
+  function automatic logic [15:0] smallest(input logic [15:0] a, input logic [15:0] b,
+                                           input logic [15:0] c);
+    logic b_under_a;
+    logic c_under_a;
+    logic c_under_b;
+    b_under_a = (b < a);
+    c_under_a = (c < a);
+    c_under_b = (c < b);
+    if (c_under_a && c_under_b) begin
+      return c;
+    end
+    return b_under_a ? b : a;
+  endfunction
 
   // Fields
   logic [22:0] area_a;
   logic [22:0] area_b;
+  logic [22:0] area_c;
   logic [31:0] sum_a;
   logic [31:0] sum_b;
-  logic [32:0] sum_total;
+  logic [31:0] sum_c;
+  logic [33:0] sum_total;
   logic [15:0] peak_a;
   logic [15:0] peak_b;
+  logic [15:0] peak_c;
   logic [10:0] ymax_a;
   logic [10:0] ymax_b;
+  logic [10:0] ymax_c;
   logic [10:0] ymin_a;
   logic [10:0] ymin_b;
+  logic [10:0] ymin_c;
   logic [10:0] xmax_a;
   logic [10:0] xmax_b;
+  logic [10:0] xmax_c;
   logic [10:0] xmin_a;
   logic [10:0] xmin_b;
+  logic [10:0] xmin_c;
+  logic [15:0] ymax_wide;
+  logic [15:0] ymin_wide;
+  logic [15:0] xmax_wide;
+  logic [15:0] xmin_wide;
 
   assign {area_a, sum_a, peak_a, ymax_a, ymin_a, xmax_a, xmin_a} = forward_record;
   assign {area_b, sum_b, peak_b, ymax_b, ymin_b, xmax_b, xmin_b} = operand_record;
+  assign {area_c, sum_c, peak_c, ymax_c, ymin_c, xmax_c, xmin_c} = third_record;
 
-  assign sum_total = {1'b0, sum_a} + {1'b0, sum_b};
+  assign sum_total = {2'b00, sum_a} + {2'b00, sum_b} + {2'b00, sum_c};
+  assign ymax_wide = largest({5'd0, ymax_a}, {5'd0, ymax_b}, {5'd0, ymax_c});
+  assign ymin_wide = smallest({5'd0, ymin_a}, {5'd0, ymin_b}, {5'd0, ymin_c});
+  assign xmax_wide = largest({5'd0, xmax_a}, {5'd0, xmax_b}, {5'd0, xmax_c});
+  assign xmin_wide = smallest({5'd0, xmin_a}, {5'd0, xmin_b}, {5'd0, xmin_c});
 
-  assign combined_record[114:92] = area_a + area_b;
-  assign combined_record[91:60]  = sum_total[32] ? 32'hFFFF_FFFF : sum_total[31:0];
-  assign combined_record[59:44]  = (peak_b > peak_a) ? peak_b : peak_a;
-  assign combined_record[43:33]  = (ymax_b > ymax_a) ? ymax_b : ymax_a;
-  assign combined_record[32:22]  = (ymin_b < ymin_a) ? ymin_b : ymin_a;
-  assign combined_record[21:11]  = (xmax_b > xmax_a) ? xmax_b : xmax_a;
-  assign combined_record[10:0]   = (xmin_b < xmin_a) ? xmin_b : xmin_a;
+  assign combined_record[114:92] = area_a + area_b + area_c;
+  assign combined_record[91:60]  = (sum_total[33:32] != 2'b00) ? 32'hFFFF_FFFF : sum_total[31:0];
+  assign combined_record[59:44]  = largest(peak_a, peak_b, peak_c);
+  assign combined_record[43:33]  = ymax_wide[10:0];
+  assign combined_record[32:22]  = ymin_wide[10:0];
+  assign combined_record[21:11]  = xmax_wide[10:0];
+  assign combined_record[10:0]   = xmin_wide[10:0];
 
   // A NEW record is the run alone, so a reused label drops its old record.
   assign result_record = stage3_new ? run_record : combined_record;

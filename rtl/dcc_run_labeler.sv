@@ -178,6 +178,8 @@ module dcc_run_labeler (
   logic [2:0]  commit_age_q;
   logic        commit_blocked_q;
   logic [8:0]  commit_other_q;
+  logic        root_known_q;
+  logic [8:0]  root_label_q;
   logic        bank_write_q;
   logic        bank_slot_q;
   logic [COMMITS-1:0]       entry_drop_q;
@@ -689,6 +691,8 @@ module dcc_run_labeler (
   logic        commit_final;
   logic        commit_quiet;
   logic        commit_forced;
+  logic        root_written;
+  logic        commit_fused;
   logic        commit_needs_port;
   logic        commit_needs_event;
   logic        port_b_free;
@@ -719,28 +723,41 @@ module dcc_run_labeler (
   assign commit_quiet       = commit_merge && (commit_left == 3'd1);
   assign commit_forced      = !commit_valid && (cam_count_q == MERGES[2:0])
                            && (cam_unwritten_q != 3'd0);
-  assign commit_needs_port  = commit_merge || commit_forced || (commit_final && !commit_drop);
-  assign commit_needs_event = commit_needs_port && !commit_quiet;
+
+  // A ROOT word that an earlier run of the row has written is not written
+  // again. That label cannot have changed since, because a merged label is
+  // never a winner later in its row and the sweep and compression leave a
+  // root of the current row alone. A run whose last loser is then the only
+  // write commits in one cycle, with that loser written and named in its ADD.
+  assign root_written       = root_known_q && (commit_label == root_label_q);
+  assign commit_fused       = commit_quiet && root_written;
+  assign commit_needs_port  = commit_merge || commit_forced || (commit_final && !commit_drop && !root_written);
+  assign commit_needs_event = (commit_merge && (!commit_quiet || commit_fused)) || commit_forced
+                           || (commit_final && !commit_drop);
   assign port_b_free        = !init_busy_q && !sweep_write;
-  assign commit_go          = commit_needs_port ? (port_b_free && (commit_room || !commit_needs_event))
-                                                : commit_final;
+  assign commit_go          = (commit_needs_port || commit_final)
+                           && (port_b_free || !commit_needs_port)
+                           && (commit_room || !commit_needs_event);
   assign commit_port_go     = commit_go && commit_needs_port;
   assign commit_event_go    = commit_go && commit_needs_event;
   assign commit_write_go    = commit_go && (commit_merge || commit_forced);
-  assign commit_final_go    = commit_go && commit_final;
+  assign commit_final_go    = commit_go && (commit_final || commit_fused);
 
   always_comb begin
     commit_wr_addr = cam_loser_q[cam_write_ptr_q];
     commit_wr_data = equiv_word(STATE_MERGED, row_tag_q,
                                 commit_forced ? cam_target_q[cam_write_ptr_q] : commit_label);
     commit_event   = {EV_MERGE, commit_wr_data[8:0], cam_loser_q[cam_write_ptr_q], 76'd0};
+    if (commit_final || commit_fused) begin
+      commit_event = {commit_new ? EV_NEW : EV_ADD, commit_label,
+                      commit_fused ? cam_loser_q[cam_write_ptr_q] : commit_other_q,
+                      entry_row_q[commit_head_q], entry_first_q[commit_head_q],
+                      entry_last_q[commit_head_q], entry_sum_q[commit_head_q],
+                      entry_peak_q[commit_head_q]};
+    end
     if (commit_final) begin
       commit_wr_addr = commit_label;
       commit_wr_data = equiv_word(STATE_ROOT, row_tag_q, commit_label);
-      commit_event   = {commit_new ? EV_NEW : EV_ADD, commit_label, commit_other_q,
-                        entry_row_q[commit_head_q], entry_first_q[commit_head_q],
-                        entry_last_q[commit_head_q], entry_sum_q[commit_head_q],
-                        entry_peak_q[commit_head_q]};
     end
   end
 
@@ -1394,6 +1411,8 @@ module dcc_run_labeler (
       commit_age_q     <= 3'd0;
       commit_blocked_q <= 1'b0;
       commit_other_q   <= 9'd0;
+      root_known_q     <= 1'b0;
+      root_label_q     <= 9'd0;
       walk_losers_q    <= 3'd0;
       bank_write_q     <= 1'b0;
       bank_slot_q      <= 1'b0;
@@ -1404,10 +1423,20 @@ module dcc_run_labeler (
       commit_head_q  <= 1'b0;
       commit_tail_q  <= 1'b0;
       commit_other_q <= 9'd0;
+      root_known_q   <= 1'b0;
       walk_losers_q  <= 3'd0;
       bank_write_q   <= 1'b0;
     end
     else begin
+      // last ROOT word written in the row
+      if (row_start) begin
+        root_known_q <= 1'b0;
+      end
+      else if (commit_port_go && commit_final) begin
+        root_known_q <= 1'b1;
+        root_label_q <= commit_label;
+      end
+
       commit_count_q <= commit_count_q + {1'b0, finalize} - {1'b0, commit_final_go};
       bank_write_q   <= finalize;
       if (finalize) begin
@@ -1437,7 +1466,7 @@ module dcc_run_labeler (
         if (commit_age_q != 3'd7) begin
           commit_age_q <= commit_age_q + 3'd1;
         end
-        if (commit_needs_port && !commit_go) begin
+        if ((commit_needs_port || commit_needs_event) && !commit_go) begin
           commit_blocked_q <= 1'b1;
         end
       end
