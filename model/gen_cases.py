@@ -445,6 +445,25 @@ def stale_slot_frame():
     return drawing
 
 
+def pair_root_frame(groups):
+    """Runs that each touch four previous runs, the last two with roots one bit apart.
+
+    Row 1 holds dots that take labels 1, 2, 3 and on from the left. Row 2
+    keeps the dots of the labels in groups, and row 3 joins each group with
+    one run, whose walk meets the group's last two roots with its best root
+    already set, so the two must not be passed as one."""
+    lines = 5
+    count = max(max(group) for group in groups)
+    column = [None] + [3 + 4 * (label - 1) for label in range(1, count + 1)]
+    drawing = np.zeros((lines, LINE_PIXELS), dtype=bool)
+    drawing[1, column[1]:column[count] + 1:4] = True
+    for group in groups:
+        for label in group:
+            drawing[2, column[label]] = True
+        drawing[3, column[group[0]] - 1:column[group[-1]] + 2] = True
+    return drawing
+
+
 def late_release_frame(top):
     """A merged label whose release decides between a drop and a new label.
 
@@ -1036,6 +1055,15 @@ def case_labels():
     # 511 bars on every row: above the run-density bound, nothing dropped
     grid_case_frame(case, [("B-0-" * 511, "0000")])
 
+    # Runs that touch four previous runs, whose last two roots differ in
+    # one bit, bits 8 and 0 to 4 in the first frame and 7 to 5 in the second
+    for groups in ([(1, 2, 3, 259), (260, 261, 262, 263), (264, 265, 268, 270),
+                    (271, 272, 280, 284), (285, 286, 288, 296), (297, 298, 320, 336)],
+                   [(1, 2, 3, 131), (132, 133, 136, 200), (201, 202, 260, 292)]):
+        labeler = drawn_case_frame(case, pair_root_frame(groups))
+        assert labeler.labels[2] == [label for group in groups for label in group]
+        assert labeler.labels[3] == [group[0] for group in groups]
+
     # Random blobs: full-range slopes reach the top bits of the root, k1, k2
     # and the score, and small slopes put many pixels at the thresholds.
     noise_case_frame(case, 10, 32767, 71, 0.8, 0.45)
@@ -1099,14 +1127,17 @@ def case_paced():
     assert labeler.labels[6] == [2] * 126 + [1]
     grid_case_frame(case, [("B-" * 128, "000000")], paced=True)
     assert all(len(runs) == 128 for runs in case.block.frame_rows)
+
+    # a checkerboard, in which every run touches two previous runs, one a
+    # cycle, and dots that start beyond every dot of the row above
+    checker_case_frame(case)
+    skip_case_frame(case)
     case.drain()
     counters(case)
     return case
 
 
-def case_line_checker():
-    case = Case("line_checker")
-    lines = 10
+def checker_case_frame(case, lines=10):
     sx, sy = checker_frame(lines)
     case.configure(lines, CHECKER_K1, CHECKER_K2, roi_first=99, roi_last=356)
     case.frame(sx, sy, paced=True)
@@ -1115,23 +1146,18 @@ def case_line_checker():
     labels = case.block.labeler.labels
     assert labels[1] == list(range(1, 129))
     assert all(labels[row] == [1] * 128 for row in range(2, lines - 1))
-    case.drain()
-    return counters(case)
 
 
-def case_line_skip():
-    case = Case("line_skip")
+def skip_case_frame(case):
     grid_case_frame(case, [("B0" * 128, "+0----"), ("B0" * 126 + "B", "--0---")], settle=True, paced=True)
     labels = case.block.labeler.labels
     assert labels[1] == [1] and labels[2] == [1] * 128 and labels[3] == list(range(2, 129))
     assert case.block.frame_rows[2][0].first == 259 and case.block.frame_rows[2][-1].last == 511
-    case.drain()
-    return counters(case)
 
 
 CASES = [case_workload, case_idle, case_half, case_apb, case_stalls,
          case_resets, case_frames, case_labels, case_lookups, case_paced,
-         case_mbist, case_registers, case_line_checker, case_line_skip]
+         case_mbist, case_registers]
 
 
 def runs_per_row(sx, sy, lines, k1, k2, roi=(0, 2047)):
