@@ -133,7 +133,7 @@ order from timing, and the minimum reset lengths.
 
 The findings below were made after the first full pass through layout,
 on the routed run r13 from the sign-off's reports and on the sign-off
-bench, except rows 34 to 37, which were found in the RTL and reproduced
+bench, except rows 34 to 38, which were found in the RTL and reproduced
 in simulation. The run records under ``runs/`` give the reports. A fix that
 is not yet in a routed run says so in its last column.
 
@@ -183,12 +183,12 @@ The findings at layout are listed below.
     label passed in a lookup is                     write-back: the label looked up, when its
     re-pointed, while the labeler                   root is two or more steps up, with its
     re-points only the label looked up.             state and tag kept.
-34  A checkerboard of 128 one-pixel runs  serious   Open. The cause first given here, a         \-                                          line_checker run of
-    a flag row, within the run-density              merging run held two cycles on port B and                                               ``tests/line_probe.sh``, outside the
-    bound, takes 1,139 cycles a line                in the accumulator, was wrong, because                                                  sign-off bench, which fails (1,139 cycles
-    (six lines, merging or not). Every              rows without a merge take as long.                                                      at 78539fe)
-    run touches two previous runs, so               Specification 4.5 lists the row as a known
-    the walk takes two cycles a run                 limitation.
+34  A checkerboard of 128 one-pixel runs  serious   Fixed as row 38. The cause first given      Specification 4.4, 4.5, 4.6                 paced run (checkerboard frame, every line
+    a flag row, within the run-density              here, a merging run held two cycles on                                                  against 1,024)
+    bound, takes 1,139 cycles a line                port B and in the accumulator, was the
+    (six lines, merging or not). Every              second limit. It held the merging row
+    run touches two previous runs, so               alone once the walk passed two previous
+    the walk takes two cycles a run                 runs a step.
     while the runs arrive one a cycle.
 35  An MBIST start during a frame, with   serious   The MBIST no longer waits for a held        ``dcc_slope_ingress`` (``frontend_idle``),  mbist run (MBIST start in mid-frame with a
     a start of frame held for the same              beat. It runs once the flush has ended,     interface 6.3                               start of frame held for the same flush),
@@ -199,10 +199,10 @@ The findings at layout are listed below.
     and ``STATUS.BUSY`` and
     ``MBIST.RUNNING`` read 1 until a
     pixel reset.
-36  127 runs to the right of 128          serious   Open. Specification 4.4 states that the     \-                                          line_skip run of ``tests/line_probe.sh``,
-    previous runs that none of them                 walk moves only while a current run waits,                                              outside the sign-off bench, which fails
-    touches, within the run-density                 and 4.5 lists the row as a known                                                        (1,152 cycles at 78539fe)
-    bound, take 1,152 cycles a line. The            limitation.
+36  127 runs to the right of 128          serious   Fixed as row 38.                            Specification 4.4, 4.5                      paced run (skip frame, every line against
+    previous runs that none of them                                                                                                         1,024)
+    touches, within the run-density
+    bound, take 1,152 cycles a line. The
     walk passes previous runs one a
     cycle and only while a current run
     waits, so the first run waits for
@@ -222,4 +222,13 @@ The findings at layout are listed below.
     stale record. A frame's last run, at
     the right end of its last flag row,
     shows it.
+38  Rows 34 and 36, within the            serious   The encoder gives the labeler a floor       Specification 4.4, 4.5, 4.6,                paced run (checkerboard and skip frames,
+    run-density bound, miss the line                column, and the walk passes previous runs   ``dcc_run_encoder`` (``run_floor``),        every line against 1,024, which fail on the
+    time of 1,024 cycles. Once the walk             that end before it while no run waits. A    ``dcc_run_labeler``,                        RTL of 21c6868 with 1,139 and 1,152
+    keeps up, the checkerboard's merging            step passes two touched previous runs that  ``dcc_feature_accumulator``                 cycles), labels run (runs that touch four
+    row still takes 1,137 cycles,                   add one merge at most. A ROOT word is                                                   previous runs, the last two with roots one
+    because a run with one loser takes              written once a row, and an ADD right                                                    bit apart), labeler unit bench (random
+    two cycles on port B and two in the             behind an update of its own label takes                                                 floor columns); not yet in a routed run
+    accumulator while the runs arrive               one cycle in the accumulator.
+    one a cycle.
 ==  ====================================  ========  ==========================================  ==========================================  ===========================================

@@ -450,18 +450,23 @@ the clock network. Leakage is 0.02 mW.
 The sign-off command gives SIGNOFF PASS for run r42 (29 checks passed;
 its record was written by the same run). Release 1.0 is still r31, whose
 sign-off ended open. The specification's own targets that the sign-off
-command does not judge are measured by the project's scripts; two of them
-stay open, each on a row of the project's own in ``signoff/pending``, and
-the block therefore does not meet every target of the specification.
+command does not judge are measured by the project's scripts. Two of them
+stay open at r42, so the block as laid out does not meet every target of
+the specification. The clock insertion delay is a row of the project's own
+in ``signoff/pending``. The line time at the run-density bound is met by the
+RTL after r42, which has not been laid out yet.
 
 ==================================  =========================================  ==========================================
 Item                                State at r42 (r31 in brackets)             Effect on the chip
 ==================================  =========================================  ==========================================
-Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
-bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
-                                    1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
-                                    runs that none of them touches (line-time  Specification*, section 4.5.
-                                    probe on the RTL of 78539fe; unchanged)
+Line time at the run-density bound  1,139 cycles a line against 1,024 on a     On such frames r42 paces lines slower than
+                                    checkerboard of 128 one-pixel runs, and    1,024 cycles through ``slope_ready``.
+                                    1,152 on 127 runs beside 128 previous
+                                    runs that none of them touches, on the
+                                    RTL of 78539fe that r42 holds. The RTL
+                                    after r42 keeps 1,024 cycles on both in
+                                    the testbench's paced run, and has no
+                                    layout run yet.
 Clock insertion delay               3.451 ns against 3.0 ns at the slow        The chip balances to the block's
                                     corner (own script, with derates;          insertion delay; section 3.1 gives
                                     3.287 ns without; r31: 5.139 ns)           r31's figures, which no longer hold.

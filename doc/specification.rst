@@ -396,12 +396,23 @@ and odd macros of the previous bank into a window of eight. The root found
 for a previous run is held for every current run that touches it. When a
 run has been labeled, the held root of the last previous run that it
 touched is replaced by the run's winner, because that root may just have
-been merged. The walk passes one previous run a cycle, and only while a
-current run waits, so previous runs that no current run touches are passed
-in the cycles of the next current run. A run is accepted in the cycle in
-which it touches its last previous run, or in the next cycle when its walk
-ends on a previous run beyond it, so a run that touches one previous run
+been merged. Each step of the walk passes the head of the window. It
+passes the previous run after the head as well when the current run
+touches both, the head ends no later than the run, and the two add at most
+one merge to the run. A run is accepted in the cycle in which it touches
+its last previous run, or in the next cycle when its walk ends on a
+previous run beyond it, so a run that touches one or two previous runs
 takes one cycle.
+
+The run encoder gives the labeler a floor column, the lowest first column
+that a run of the row not yet queued can have. It is the first column of
+the run being built, else the next column to be encoded, and 0 from a row
+end until the first group of the next row. The labeler registers it. While
+no run waits, the walk passes, one a cycle, each previous run that ends
+more than one column before the registered floor, because no later run of
+the row can touch it. Previous runs that no current run touches are thus
+passed while the encoder moves along the row, not in the cycles of the next
+run.
 
 A lookup reads the parent word on port A and follows the parents to the
 root. Only the label that was looked up is then re-pointed. When its root
@@ -417,9 +428,14 @@ on their way to port B are forwarded into the compare, so the compare and
 select of the smallest root close in one cycle. An accepted run enters a
 commit queue of two entries, and a run is accepted only while the queue
 has a free entry at the start of the cycle. The head entry writes the
-run's losers and then its ROOT word on port B, one word a cycle, so a run
-with one loser leaves the queue two cycles after its acceptance. A run's label is final at its
-acceptance, and its ADD or NEW leaves within 6 cycles of reaching the head
+run's losers and then its ROOT word on port B, one word a cycle. A ROOT
+word is written once a row: a run whose winner's ROOT word was the last one
+written in the row leaves it out, because a label merged in a row never
+wins later in that row, and neither the sweep nor a write-back changes a
+root of the current row. A run with one loser then writes only its loser,
+in the cycle after its acceptance, and its ADD leaves in the same cycle.
+Otherwise a run with one loser leaves the queue two cycles after its
+acceptance. A run's label is final at its acceptance, and its ADD or NEW leaves within 6 cycles of reaching the head
 of the queue unless a sweep write or a full event register holds it. An
 assertion in the labeler checks this bound.
 
@@ -476,40 +492,35 @@ scan lower ``slope_ready`` through the stalled run path and lose nothing.
 A comb of interleaved runs can build a chain of over 200 labels, whose
 first lookup then takes one read a label.
 
-The walk takes one step a cycle, and only while a current run waits. A run
-needs one step for each previous run that it touches or that ends before
-it and has not yet been passed, and at least one. The pipeline advances
-while at most seven tokens wait (section 4.7), so within the run-density
-bound a line keeps its 1,024 cycles as long as the walk never falls eight
-tokens behind the encoder. This holds for rows whose runs each need one
-step, at up to one run a cycle, and for rows whose runs each need two
-steps or carry one loser, at up to one run every two cycles. The workload,
-half and paced runs of the sign-off bench keep 1,024 cycles in every line.
-
-As a known limitation, two kinds of row within the run-density bound
-exceed the line time (*Marabou-DCC Design Review*, section 5). Their runs
-and blobs are still correct, and the line is longer by the cycles that the
-pipeline holds. They are listed below with the longest line measured on
-the RTL of 78539fe by ``tests/line_probe.sh``, which plays them outside the
-sign-off bench.
-
-==============================================  ==========================================  ============  ==============
-Row                                             Cause                                       Run           Longest line
-==============================================  ==========================================  ============  ==============
-128 one-pixel runs every 2 pixels, each         two steps a run while runs arrive one a     line_checker  1,139 cycles
-touching two previous runs (a checkerboard)     cycle                                                     (six lines)
-127 runs to the right of 128 previous runs      the first run passes all 128 previous runs  line_skip     1,152 cycles
-that none of them touches                       while the runs behind it fill the queue
-==============================================  ==========================================  ============  ==============
+The walk takes one step a cycle while a current run waits. A step passes
+one previous run, or two that the run touches when they add at most one
+merge, and a run needs at least one step. Previous runs that end more than
+one column before the floor column are passed while no run waits, one a
+cycle, which keeps pace with the encoder because previous runs are at
+least 2 pixels apart and the encoder moves 2 pixels a cycle. The
+pipeline advances while at most seven tokens wait (section 4.7), so within
+the run-density bound a line keeps its 1,024 cycles as long as the walk
+never falls eight tokens behind the encoder. This holds for rows whose runs
+each touch at most two previous runs, at up to one run a cycle, and for
+rows whose runs each need two steps, at up to one run every two cycles.
 
 The runs of a row may come in a burst at the start of a line. The labeler
-accepts a run that touches one previous run every cycle, which is the
-fastest that the encoder sends runs (one pixel, then a gap of one). A run
-with one loser takes two cycles, both on port B and in the accumulator,
-which matches runs 4 pixels apart. From the end-of-row token to the first
-accepted run of the next row takes 6 cycles, for the read of the previous
-row's first pair, its lookup and the walk, and the run queue takes up the
-runs that arrive meanwhile.
+accepts a run that touches one or two previous runs every cycle, which is
+the fastest that the encoder sends runs (one pixel, then a gap of one). A
+run with one loser takes one cycle on port B and in the accumulator when
+the run committed before it in the row had the same winner and its event
+went to the accumulator in the cycle before, as in a row that merges a
+series of labels into one, and two cycles otherwise, which matches runs 4
+pixels apart. From the end-of-row token to the first accepted run of the
+next row takes 6 cycles, for the read of the previous row's first pair,
+its lookup and the walk, and the run queue takes up the runs that arrive
+meanwhile.
+
+Every line of the paced frames of the sign-off testbench is checked against
+1,024 cycles, among them the workload and half frames and, within the
+bound, rows of 128 one-pixel runs every 2 pixels that each touch two
+previous runs and merge one label a run (a checkerboard), and 127 runs to
+the right of 128 previous runs that none of them touches.
 
 The pipeline holds only when eight run tokens wait in the run encoder's
 queue (section 4.7). With the pacing of section 2.2, a line therefore takes
@@ -526,7 +537,10 @@ two cycles a blob, so up to about 2,050 cycles.
 Each event is a read, combine and write of one record through port A and
 port B of the four feature macros. A MERGE, and an ADD that names a loser,
 read two records over two cycles, and the ADD adds its run to the winner's
-record in the first of them. Every read is compared with all writes
+record in the first of them. An ADD that names a loser and is accepted in
+the cycle after a NEW or ADD of its own label reads only the loser's
+record. It takes its label's record from the write history and folds the
+loser's record, its label's record and the run in one cycle. Every read is compared with all writes
 still in flight, and takes the newest written record where the addresses
 match, so a MERGE one, two or three cycles after an update of either label
 sees that update. A CLOSE reads the record into a two-entry blob queue,
