@@ -675,6 +675,14 @@ def case_stalls():
     labeler = drawn_case_frame(case, close_train_frame(), settle=True)
     assert labeler.labels[3] == [2 * CLOSE_TRAIN + 1]
     case.drain()
+
+    # blob_ready high one cycle in 8 while rows of 128 one-pixel runs, one
+    # a cycle, follow rows whose 128 blobs close. The run queue fills to
+    # its ten places again and again, with its head at every place in turn.
+    case.blob_period(8)
+    grid_case_frame(case, [("B-" * 128, "0-0-0-0-")], settle=True)
+    assert all(len(runs) == 128 for runs in case.block.frame_rows[0::2])
+    case.drain()
     case.blob_period(1)
     return counters(case)
 
