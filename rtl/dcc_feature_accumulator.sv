@@ -59,19 +59,20 @@ module dcc_feature_accumulator (
   logic [1:0] close_count_q;
   logic [1:0] close_count_next;
   logic       record_pop;
+  logic       named_loser;
+  logic       behind_update;
 
-  assign ev_ready     = ev_ready_q;
-  assign accept       = ev_valid && ev_ready_q;
+  logic       stage2_valid_q;
+  logic       stage2_pair_q;
+  logic [1:0] stage2_type_q;
+  logic [8:0] stage2_label_q;
+
+  assign ev_ready = ev_ready_q;
+  assign accept   = ev_valid && ev_ready_q;
+
   // An ADD that names a loser right behind an update of its own label takes
   // the label's record from the write history and reads only the loser's,
   // so it needs one cycle.
-  logic stage2_valid_q;
-  logic stage2_pair_q;
-  logic [1:0] stage2_type_q;
-  logic [8:0] stage2_label_q;
-  logic named_loser;
-  logic behind_update;
-
   assign named_loser   = (ev_type == EV_ADD) && (ev_other != 9'd0);
   assign behind_update = stage2_valid_q && !stage2_type_q[1] && (stage2_label_q == ev_label);
   assign accept_fast   = accept && named_loser && behind_update;
@@ -90,8 +91,9 @@ module dcc_feature_accumulator (
     end
   end
 
-  // A MERGE, or an ADD that names a loser, takes port A again in the cycle
-  // after it, so no event follows it directly.
+  // A MERGE, or an ADD that names a loser and is not taken in one cycle,
+  // takes port A again in the cycle after it, so no event follows it
+  // directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_ready_q    <= 1'b0;

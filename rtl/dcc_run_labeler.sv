@@ -399,8 +399,9 @@ module dcc_run_labeler (
   assign cam_space       = (cam_count_q != MERGES[2:0]);
 
   // With no run waiting, a previous run that ends before the encoder's floor
-  // column can touch no run still to come and is passed at once. The floor
-  // is registered, so it lags the encoder by one cycle and stays a bound.
+  // column can touch no run still to come, so it is passed without waiting
+  // for one. The floor is registered and lags the encoder by a cycle, which
+  // keeps it a bound because the floor never falls within a row.
   assign idle_skip = walking && !run_valid && head_present
                   && (({1'b0, head_last} + 12'd1) < {1'b0, floor_q});
 
@@ -423,7 +424,6 @@ module dcc_run_labeler (
     end
   end
 
-  // Pair step
   // The head and the previous run after it are passed together when the run
   // touches both and the two add one merge at most. Each choice below comes
   // from registers, and the run's columns only pick the step.
