@@ -473,6 +473,10 @@ module dcc_feature_accumulator (
   logic [31:0] sum_a;
   logic [31:0] sum_b;
   logic [31:0] sum_c;
+  logic [22:0] area_save;
+  logic [22:0] area_carry;
+  logic [33:0] sum_save;
+  logic [33:0] sum_carry;
   logic [33:0] sum_total;
   logic [15:0] peak_a;
   logic [15:0] peak_b;
@@ -498,13 +502,20 @@ module dcc_feature_accumulator (
   assign {area_b, sum_b, peak_b, ymax_b, ymin_b, xmax_b, xmin_b} = operand_record;
   assign {area_c, sum_c, peak_c, ymax_c, ymin_c, xmax_c, xmin_c} = third_record;
 
-  assign sum_total = {2'b00, sum_a} + {2'b00, sum_b} + {2'b00, sum_c};
+  // The three-way sums are taken in carry-save form first, so that each
+  // needs one carry chain like a two-way sum.
+  assign area_save  = area_a ^ area_b ^ area_c;
+  assign area_carry = {(area_a[21:0] & area_b[21:0]) | (area_a[21:0] & area_c[21:0])
+                       | (area_b[21:0] & area_c[21:0]), 1'b0};
+  assign sum_save   = {2'b00, sum_a ^ sum_b ^ sum_c};
+  assign sum_carry  = {1'b0, (sum_a & sum_b) | (sum_a & sum_c) | (sum_b & sum_c), 1'b0};
+  assign sum_total  = sum_save + sum_carry;
   assign ymax_wide = largest({5'd0, ymax_a}, {5'd0, ymax_b}, {5'd0, ymax_c});
   assign ymin_wide = smallest({5'd0, ymin_a}, {5'd0, ymin_b}, {5'd0, ymin_c});
   assign xmax_wide = largest({5'd0, xmax_a}, {5'd0, xmax_b}, {5'd0, xmax_c});
   assign xmin_wide = smallest({5'd0, xmin_a}, {5'd0, xmin_b}, {5'd0, xmin_c});
 
-  assign combined_record[114:92] = area_a + area_b + area_c;
+  assign combined_record[114:92] = area_save + area_carry;
   assign combined_record[91:60]  = (sum_total[33:32] != 2'b00) ? 32'hFFFF_FFFF : sum_total[31:0];
   assign combined_record[59:44]  = largest(peak_a, peak_b, peak_c);
   assign combined_record[43:33]  = ymax_wide[10:0];

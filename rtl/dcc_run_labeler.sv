@@ -1081,6 +1081,19 @@ module dcc_run_labeler (
   logic slot_state_enable;
   logic slot_state_clk;
 
+  // Each held root is compared with both possible losers, so that the step
+  // decision, which comes late, only selects the result.
+  logic [WINDOW-1:0] slot_loses;
+
+  for (genvar k = 0; k < WINDOW; k++) begin : g_slot_loses
+    logic single_hit;
+    logic pair_hit;
+
+    assign single_hit    = (slot_root_q[k] == single_loser);
+    assign pair_hit      = (slot_root_q[k] == pair_loser);
+    assign slot_loses[k] = pair_step ? pair_hit : single_hit;
+  end
+
   assign slot_state_enable = push0 || read_issue || read2_lookup || merge_fire;
 
   dcc_clock_gate u_slot_state_gate (
@@ -1117,7 +1130,7 @@ module dcc_run_labeler (
           slot_root_q[k]  <= lookup_root;
         end
       end
-      else if (merge_fire && (slot_state_q[k] == SLOT_DONE) && (slot_root_q[k] == merge_loser)) begin
+      else if (merge_fire && (slot_state_q[k] == SLOT_DONE) && slot_loses[k]) begin
         slot_root_q[k] <= merge_winner;
       end
     end
@@ -1306,8 +1319,18 @@ module dcc_run_labeler (
   // write through memory or the write history.
   logic cam_data_clk;
   logic cam_retire;
+  logic [MERGES-1:0] cam_loses;
 
   assign cam_retire = cam_valid_q[cam_head_q] && cam_written_q[cam_head_q];
+
+  for (genvar k = 0; k < MERGES; k++) begin : g_cam_loses
+    logic single_hit;
+    logic pair_hit;
+
+    assign single_hit   = (cam_target_q[k] == single_loser);
+    assign pair_hit     = (cam_target_q[k] == pair_loser);
+    assign cam_loses[k] = pair_step ? pair_hit : single_hit;
+  end
 
   dcc_clock_gate u_cam_gate (
     .clk         (clk),
@@ -1318,7 +1341,7 @@ module dcc_run_labeler (
 
   always_ff @(posedge cam_data_clk) begin
     for (int k = 0; k < MERGES; k++) begin
-      if (cam_valid_q[k] && (cam_target_q[k] == merge_loser)) begin
+      if (cam_valid_q[k] && cam_loses[k]) begin
         cam_target_q[k] <= merge_winner;
       end
     end
