@@ -133,7 +133,7 @@ order from timing, and the minimum reset lengths.
 
 The findings below were made after the first full pass through layout,
 on the routed run r13 from the sign-off's reports and on the sign-off
-bench, except rows 34 to 38, which were found in the RTL and reproduced
+bench, except rows 34 to 39, which were found in the RTL and reproduced
 in simulation. The run records under ``runs/`` give the reports. A fix that
 is not yet in a routed run says so in its last column.
 
@@ -231,4 +231,18 @@ The findings at layout are listed below.
     two cycles on port B and two in the             behind an update of its own label takes                                                 floor columns); not yet in a routed run
     accumulator while the runs arrive               one cycle in the accumulator.
     one a cycle.
+39  A flag row of 1,023 runs, every       serious   The run counts of the current and the       Specification 2.7, ``dcc_run_labeler``      labels run (a grid frame with rows of 1,023
+    other pixel as in a full-width                  previous row and the fetch pointer are 11   (``fetch_ptr_q``, ``cur_count_q``,          runs and a full-width checkerboard, each of
+    checkerboard, never ends. The                   bits, so each reaches 1,024. The run        ``prev_count_q``)                           which stops at the watchdog on the RTL of
+    labeler's fetch pointer into the                encoder keeps no count of a row's runs.                                                 630194e), labeler unit bench (rows of 1,023
+    previous row is 10 bits and steps by                                                                                                    and 1,024 runs); not yet in a routed run
+    two, so it goes from 1,022 to 0. The
+    previous row is then fetched again
+    without end, and the row's last run
+    is never accepted. A row of 1,024
+    runs, which only the labeler's own
+    ports can carry, also wrapped the
+    run count to 0. The fault dates from
+    the first labeler and was found by a
+    review of the line-time change.
 ==  ====================================  ========  ==========================================  ==========================================  ===========================================

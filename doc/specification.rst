@@ -180,8 +180,10 @@ peak       16     largest score of the run's pixels
 =========  =====  ===================================================
 
 A flag row holds at most 1,023 runs, which fits the 1,024 entries of a run
-bank. After the last run of a flag row the encoder sends an end-of-row
-token, and after the frame's last flag row an end-of-frame token.
+bank. The labeler's run counts and its fetch of the previous row reach
+1,024 runs, so a full bank is also handled. After the last run of a flag
+row the encoder sends an end-of-row token, and after the frame's last flag
+row an end-of-frame token.
 
 2.8 Frame end
 -------------

@@ -1063,6 +1063,15 @@ def case_labels():
     # 511 bars on every row: above the run-density bound, nothing dropped
     grid_case_frame(case, [("B-0-" * 511, "0000")])
 
+    # Rows of 1,023 one-pixel runs, the most that a flag row holds: dots
+    # under a bar and under dots, a bar under dots and an empty row under
+    # dots, then a full-width checkerboard, which runs out of labels
+    drops = case.block.labeler.drops
+    grid_case_frame(case, [("B0" * 1023, "+00+0-")])
+    assert [len(runs) for runs in case.block.frame_rows] == [1, 1023, 1023, 1, 1023, 0]
+    assert case.block.labeler.labels[3] == [1] * 1023 and case.block.labeler.drops == drops
+    wide_checker_case_frame(case)
+
     # Runs that touch four previous runs, whose last two roots differ in
     # one bit, bits 8 and 0 to 4 in the first frame and 7 to 5 in the second
     for groups in ([(1, 2, 3, 259), (260, 261, 262, 263), (264, 265, 268, 270),
@@ -1154,6 +1163,16 @@ def checker_case_frame(case, lines=10):
     labels = case.block.labeler.labels
     assert labels[1] == list(range(1, 129))
     assert all(labels[row] == [1] * 128 for row in range(2, lines - 1))
+
+
+def wide_checker_case_frame(case, lines=7):
+    sx, sy = checker_frame(lines)
+    drops = case.block.labeler.drops
+    case.configure(lines, CHECKER_K1, CHECKER_K2)
+    case.frame(sx, sy)
+    for y, runs in enumerate(case.block.frame_rows, start=1):
+        assert [(run.first, run.last) for run in runs] == [(x, x) for x in range(2 - y % 2, LINE_PIXELS - 1, 2)]
+    assert case.block.labeler.drops > drops
 
 
 def skip_case_frame(case):

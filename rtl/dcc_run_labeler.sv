@@ -98,8 +98,8 @@ module dcc_run_labeler (
   logic [1:0]  flush_left_q;
   logic        had_row_q;
   logic [1:0]  row_tag_q;
-  logic [9:0]  cur_count_q;
-  logic [9:0]  prev_count_q;
+  logic [10:0] cur_count_q;
+  logic [10:0] prev_count_q;
   logic [8:0]  cursor_q;
   logic        frame_flushed_q;
   logic        st_run_drop_q;
@@ -109,7 +109,9 @@ module dcc_run_labeler (
   logic [8:0]  sweep_ptr_q;
 
   // previous-row fetch
-  logic [9:0]  fetch_ptr_q;
+  // A row holds up to 1,024 runs, so the counts and the fetch pointer are
+  // a bit wider than a run index.
+  logic [10:0] fetch_ptr_q;
   logic        fetch1_valid_q;
   logic        fetch1_two_q;
   logic        fetch2_valid_q;
@@ -908,8 +910,8 @@ module dcc_run_labeler (
       flush_left_q    <= 2'd0;
       had_row_q       <= 1'b0;
       row_tag_q       <= 2'd0;
-      cur_count_q     <= 10'd0;
-      prev_count_q    <= 10'd0;
+      cur_count_q     <= 11'd0;
+      prev_count_q    <= 11'd0;
       cursor_q        <= 9'd1;
       frame_flushed_q <= 1'b0;
       st_run_drop_q   <= 1'b0;
@@ -943,14 +945,14 @@ module dcc_run_labeler (
         frame_open_q <= 1'b1;
         had_row_q    <= 1'b0;
         row_tag_q    <= run_row[1:0];
-        cur_count_q  <= 10'd0;
-        prev_count_q <= 10'd0;
+        cur_count_q  <= 11'd0;
+        prev_count_q <= 11'd0;
         cursor_q     <= 9'd1;
       end
 
       // runs of the row
       if (finalize) begin
-        cur_count_q <= cur_count_q + 10'd1;
+        cur_count_q <= cur_count_q + 11'd1;
       end
       if (finalize_new) begin
         cursor_q <= next_label(queue_label_q[queue_head_q]);
@@ -960,7 +962,7 @@ module dcc_run_labeler (
       if (end_row_accept) begin
         had_row_q    <= 1'b1;
         row_tag_q    <= row_tag_q + 2'd1;
-        cur_count_q  <= 10'd0;
+        cur_count_q  <= 11'd0;
         prev_count_q <= cur_count_q;
       end
 
@@ -1011,7 +1013,7 @@ module dcc_run_labeler (
                         + (fetch2_valid_q ? 5'd2 : 5'd0);
   assign fetch_issue    = walking && !closing && (fetch_ptr_q < prev_count_q)
                        && (window_claimed <= 5'(WINDOW - 2));
-  assign fetch_two      = (fetch_ptr_q + 10'd1) < prev_count_q;
+  assign fetch_two      = (fetch_ptr_q + 11'd1) < prev_count_q;
 
   // bank of the previous row
   assign prev_bank      = !row_tag_q[0];
@@ -1020,20 +1022,20 @@ module dcc_run_labeler (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_ptr_q    <= 10'd0;
+      fetch_ptr_q    <= 11'd0;
       fetch1_valid_q <= 1'b0;
       fetch1_two_q   <= 1'b0;
       fetch2_valid_q <= 1'b0;
       fetch2_two_q   <= 1'b0;
     end
     else if (restart || row_start || closing) begin
-      fetch_ptr_q    <= 10'd0;
+      fetch_ptr_q    <= 11'd0;
       fetch1_valid_q <= 1'b0;
       fetch2_valid_q <= 1'b0;
     end
     else begin
       if (fetch_issue) begin
-        fetch_ptr_q <= fetch_ptr_q + 10'd2;
+        fetch_ptr_q <= fetch_ptr_q + 11'd2;
       end
       fetch1_valid_q <= fetch_issue;
       fetch1_two_q   <= fetch_two;
@@ -1417,7 +1419,7 @@ module dcc_run_labeler (
       entry_new_q[k]   <= finalize_new;
       entry_label_q[k] <= finalize_drop ? 9'd0
                         : (finalize_new ? queue_label_q[queue_head_q] : final_label);
-      entry_index_q[k] <= cur_count_q;
+      entry_index_q[k] <= cur_count_q[9:0];
       entry_row_q[k]   <= run_row;
       entry_first_q[k] <= run_first;
       entry_last_q[k]  <= run_last;

@@ -169,6 +169,25 @@ def exhaustion_frame(rng):
     return rows
 
 
+def every_other(start, stop=2047):
+    return [(c, c) for c in range(start, stop + 1, 2)]
+
+
+def widest_frame():
+    # Rows of 1,024 runs (every other column from 0) and of 1,023 (every
+    # other column from 1 to 2045), as checkerboards and under bars, with a
+    # bar, an empty row and a sparse row after them. Nothing is dropped.
+    bar = [(0, 2047)]
+    return [bar, every_other(0), every_other(1), every_other(0),
+            every_other(1, 2045), every_other(2, 2046), bar,
+            every_other(0), bar, every_other(1, 2045), [], [(10, 20), (1500, 1530)]]
+
+
+def widest_drop_frame():
+    # the same rows with no bar above them, so labels run out
+    return [every_other(0), every_other(1), every_other(1, 2045), every_other(0), [(0, 2047)]]
+
+
 # ---------------------------------------------------------------------------
 # Case file
 # ---------------------------------------------------------------------------
@@ -209,6 +228,8 @@ def build_frames(rng, kind):
     for _ in range(4):
         frames.append(bars_frame(rng))
     frames.append(nested_frame(rng))
+    frames.append(widest_frame())
+    frames.append(widest_drop_frame())
     rng.shuffle(frames)
     return frames
 
