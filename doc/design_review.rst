@@ -226,10 +226,10 @@ The findings at layout are listed below.
     run-density bound, miss the line                column, and the walk passes previous runs   ``dcc_run_encoder`` (``run_floor``),        every line against 1,024, which fail on the
     time of 1,024 cycles. Once the walk             that end before it while no run waits. A    ``dcc_run_labeler``,                        RTL of 21c6868 with 1,139 and 1,152
     keeps up, the checkerboard's merging            step passes two touched previous runs that  ``dcc_feature_accumulator``                 cycles), labels run (runs that touch four
-    row still takes 1,137 cycles,                   add one merge at most. A ROOT word is                                                   previous runs, the last two with roots one
-    because a run with one loser takes              written once a row, and an ADD right                                                    bit apart), labeler unit bench (random
-    two cycles on port B and two in the             behind an update of its own label takes                                                 floor columns); not yet in a routed run
-    accumulator while the runs arrive               one cycle in the accumulator.
+    row still takes 1,137 cycles,                   add one merge at most. A ROOT word written                                              previous runs, the last two with roots one
+    because a run with one loser takes              last in the row is not written again, and                                               bit apart), labeler unit bench (random
+    two cycles on port B and two in the             an ADD right behind an update of its own                                                floor columns); not yet in a routed run
+    accumulator while the runs arrive               label takes one cycle in the accumulator.
     one a cycle.
 39  A flag row of 1,023 runs, every       serious   The run counts of the current and the       Specification 2.7, ``dcc_run_labeler``      labels run (a grid frame with rows of 1,023
     other pixel as in a full-width                  previous row and the fetch pointer are 11   (``fetch_ptr_q``, ``cur_count_q``,          runs and a full-width checkerboard, each of

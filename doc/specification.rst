@@ -400,11 +400,14 @@ run has been labeled, the held root of the last previous run that it
 touched is replaced by the run's winner, because that root may just have
 been merged. Each step of the walk passes the head of the window. It
 passes the previous run after the head as well when the current run
-touches both, the head ends no later than the run, and the two add at most
-one merge to the run. A run is accepted in the cycle in which it touches
-its last previous run, or in the next cycle when its walk ends on a
-previous run beyond it, so a run that touches one or two previous runs
-takes one cycle.
+touches both, the head ends no later than the run, and either no root is
+held yet for the run or the two previous runs do not carry two different
+roots. Such a pair adds at most one merge to the run. A pair with two
+different roots, one of them the held root, would add only one merge too,
+but it is passed in two steps, which costs throughput only. A run is
+accepted in the cycle in which it touches its last previous run, or in the
+next cycle when its walk ends on a previous run beyond it, so a run that
+touches one or two previous runs takes one cycle.
 
 The run encoder gives the labeler a floor column, the lowest first column
 that a run of the row not yet queued can have. It is the first column of
@@ -430,16 +433,20 @@ on their way to port B are forwarded into the compare, so the compare and
 select of the smallest root close in one cycle. An accepted run enters a
 commit queue of two entries, and a run is accepted only while the queue
 has a free entry at the start of the cycle. The head entry writes the
-run's losers and then its ROOT word on port B, one word a cycle. A ROOT
-word is written once a row: a run whose winner's ROOT word was the last one
-written in the row leaves it out, because a label merged in a row never
-wins later in that row, and neither the sweep nor a write-back changes a
-root of the current row. A run with one loser then writes only its loser,
-in the cycle after its acceptance, and its ADD leaves in the same cycle.
-Otherwise a run with one loser leaves the queue two cycles after its
-acceptance. A run's label is final at its acceptance, and its ADD or NEW leaves within 6 cycles of reaching the head
-of the queue unless a sweep write or a full event register holds it. An
-assertion in the labeler checks this bound.
+run's losers and then its ROOT word on port B, one word a cycle. A run
+leaves out its ROOT word when the last ROOT word written in the row is its
+winner's, because a label merged in a row never wins later in that row, and
+neither the sweep nor a write-back changes a root of the current row. Only
+the last ROOT word written is kept for this, so a label's ROOT word can be
+written more than once in a row (winners W, then V, then W again write W's
+word twice). A dropped run writes no ROOT word and leaves the last one in
+place. A run with one loser whose ROOT word is left out writes only its
+loser, in the cycle after its acceptance, and its ADD leaves in the same
+cycle. Otherwise a run with one loser leaves the queue two cycles after its
+acceptance. A run's label is final at its acceptance, and its ADD or NEW
+leaves within 6 cycles of reaching the head of the queue unless a sweep
+write or a full event register holds it. An assertion in the labeler
+checks this bound.
 
 The sweep of row ``c`` uses the port A cycles that lookups leave free. It
 starts when the end-of-row token of row ``c - 1`` has been handled. The
@@ -495,8 +502,8 @@ A comb of interleaved runs can build a chain of over 200 labels, whose
 first lookup then takes one read a label.
 
 The walk takes one step a cycle while a current run waits. A step passes
-one previous run, or two that the run touches when they add at most one
-merge, and a run needs at least one step. Previous runs that end more than
+one previous run, or a pair that the run touches on the terms of section
+4.4, and a run needs at least one step. Previous runs that end more than
 one column before the floor column are passed while no run waits, one a
 cycle, which keeps pace with the encoder because previous runs are at
 least 2 pixels apart and the encoder moves 2 pixels a cycle. The
@@ -509,11 +516,14 @@ rows whose runs each need two steps, at up to one run every two cycles.
 The runs of a row may come in a burst at the start of a line. The labeler
 accepts a run that touches one or two previous runs every cycle, which is
 the fastest that the encoder sends runs (one pixel, then a gap of one). A
-run with one loser takes one cycle on port B and in the accumulator when
-the run committed before it in the row had the same winner and its event
-went to the accumulator in the cycle before, as in a row that merges a
-series of labels into one, and two cycles otherwise, which matches runs 4
-pixels apart. From the end-of-row token to the first accepted run of the
+run with one loser takes one cycle on port B when the last run committed
+before it in the row that was not dropped had the same winner, because
+that winner's ROOT word is then the last one written (section 4.4).
+Dropped runs committed in between do not change this. It also takes one
+cycle in the accumulator when its ADD is accepted in the cycle after a NEW
+or ADD of its label (section 4.6), as in a row that merges a series of
+labels into one. Otherwise a run with one loser takes two cycles, which
+matches runs 4 pixels apart. From the end-of-row token to the first accepted run of the
 next row takes 6 cycles, for the read of the previous row's first pair,
 its lookup and the walk, and the run queue takes up the runs that arrive
 meanwhile.

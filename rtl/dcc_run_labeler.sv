@@ -427,8 +427,9 @@ module dcc_run_labeler (
   end
 
   // The head and the previous run after it are passed together when the run
-  // touches both and the two add one merge at most. Each choice below comes
-  // from registers, and the run's columns only pick the step.
+  // touches both and they carry at most one root, or no root is held yet.
+  // Each choice below comes from registers, and the run's columns only pick
+  // the step.
   logic        after_touch;
   logic        after_keep;
   logic        after_has_root;
@@ -726,11 +727,12 @@ module dcc_run_labeler (
   assign commit_forced      = !commit_valid && (cam_count_q == MERGES[2:0])
                            && (cam_unwritten_q != 3'd0);
 
-  // A ROOT word that an earlier run of the row has written is not written
-  // again. That label cannot have changed since, because a merged label is
-  // never a winner later in its row and the sweep and compression leave a
-  // root of the current row alone. A run whose last loser is then the only
-  // write commits in one cycle, with that loser written and named in its ADD.
+  // The ROOT word written last in the row is not written again, and a
+  // dropped run leaves it in place. That label cannot have changed since,
+  // because a merged label is never a winner later in its row and the sweep
+  // and compression leave a root of the current row alone. A run whose last
+  // loser is then the only write commits in one cycle, with that loser
+  // written and named in its ADD.
   assign root_written       = root_known_q && (commit_label == root_label_q);
   assign commit_fused       = commit_quiet && root_written;
   assign commit_needs_port  = commit_merge || commit_forced || (commit_final && !commit_drop && !root_written);
