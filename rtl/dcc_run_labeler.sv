@@ -574,6 +574,9 @@ module dcc_run_labeler (
   logic        lookup_follow;
   logic        lookup_resolved;
   logic [8:0]  lookup_raw_root;
+  logic        lookup_single_hit;
+  logic        lookup_pair_hit;
+  logic        lookup_loses;
   logic [8:0]  lookup_root;
   logic        compress_request;
 
@@ -589,14 +592,17 @@ module dcc_run_labeler (
   end
 
   // A merge decided in this cycle is applied to the arriving root as well.
-  assign lookup_follow    = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
-  assign lookup_resolved  = read2_lookup && !lookup_follow;
-  assign lookup_raw_root  = cam_hit ? cam_hit_target : read2_addr_q;
-  assign lookup_root      = (merge_fire && (lookup_raw_root == merge_loser)) ? merge_winner
-                                                                            : lookup_raw_root;
-  assign compress_request = lookup_resolved
-                         && ((slot_hop_q[read2_slot_q] == 2'd2)
-                          || ((slot_hop_q[read2_slot_q] == 2'd1) && cam_hit));
+  // The root is compared with both possible losers, as the held roots are.
+  assign lookup_follow     = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
+  assign lookup_resolved   = read2_lookup && !lookup_follow;
+  assign lookup_raw_root   = cam_hit ? cam_hit_target : read2_addr_q;
+  assign lookup_single_hit = (lookup_raw_root == single_loser);
+  assign lookup_pair_hit   = (lookup_raw_root == pair_loser);
+  assign lookup_loses      = pair_step ? lookup_pair_hit : lookup_single_hit;
+  assign lookup_root       = (merge_fire && lookup_loses) ? merge_winner : lookup_raw_root;
+  assign compress_request  = lookup_resolved
+                          && ((slot_hop_q[read2_slot_q] == 2'd2)
+                           || ((slot_hop_q[read2_slot_q] == 2'd1) && cam_hit));
 
   // ---------------------------------------------------------------------------
   // Allocation scan control
