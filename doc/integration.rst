@@ -450,9 +450,13 @@ in the clock network. Leakage is 0.02 mW.
 ============
 
 Two targets of the specification that the sign-off command does not judge
-are missed on the project's own checks of r42. Both stand among the
-sign-off's pending misses, so the block passes sign-off but does not meet
-every target of the specification.
+are missed on the project's own checks of r42, and its RTL has one
+functional fault found after it, so the block passes sign-off but does not
+meet every target of the specification. The clock insertion delay is a row
+of the project's own in ``signoff/pending``. The line time at the
+run-density bound and the fault are mended in the RTL after r42, which
+passes the testbench but has not been laid out yet, so they have no row
+there.
 
 The open items are listed below.
 
@@ -465,14 +469,19 @@ Clock insertion delay               Over the limit of 3.0 ns at the slow       T
                                     buffer of the first ECO round
                                     (``eco_clkbuf_530378``), which adds
                                     0.20 ns.
-Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames ``slope_ready`` paces
-bound                               checkerboard of 128 one-pixel runs, and    lines slower than 1,024 cycles. The rows
-                                    1,152 on 127 runs beside 128 previous      are a known limitation of *Marabou-DCC
-                                    runs that none of them touches (line-time  Specification*, section 4.5.
-                                    probe at 0bb3f1b on the RTL of 78539fe.
-                                    It has not run on the RTL of r42, whose
-                                    labeler differs in the order of its
-                                    events.)
+Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames r42 paces lines slower
+bound                               checkerboard of 128 one-pixel runs, and    than 1,024 cycles through
+                                    1,152 on 127 runs beside 128 previous      ``slope_ready``.
+                                    runs that none of them touches, on the
+                                    RTL of r42. The RTL after r42 keeps
+                                    1,024 cycles on both in the testbench's
+                                    paced run, and has no layout run yet.
+Labeler stops on a row of 1,023     A frame stops when a row holds 1,023       A frame with a flag row of 1,023 runs
+runs                                runs (every other pixel of the row         (a full-width checkerboard) stops the
+                                    flagged): the walk's fetch pointer         slope stream for good. Release 1.1 must
+                                    wraps and the walk never ends. Found       not be given such frames. The RTL after
+                                    after r42; fixed in the RTL after r42      r42 takes them, and has no layout run
+                                    (*Marabou-DCC Design Review*, row 39).     yet.
 ==================================  =========================================  ==========================================
 
 Release 1.0 (run r31) ended its sign-off open on slack, clock-pin slew and

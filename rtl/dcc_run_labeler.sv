@@ -15,6 +15,7 @@ module dcc_run_labeler (
   input  logic [10:0] run_last,
   input  logic [26:0] run_sum,
   input  logic [15:0] run_peak,
+  input  logic [10:0] run_floor,
 
   output logic        ev_valid,
   input  logic        ev_ready,
@@ -97,8 +98,8 @@ module dcc_run_labeler (
   logic [1:0]  flush_left_q;
   logic        had_row_q;
   logic [1:0]  row_tag_q;
-  logic [9:0]  cur_count_q;
-  logic [9:0]  prev_count_q;
+  logic [10:0] cur_count_q;
+  logic [10:0] prev_count_q;
   logic [8:0]  cursor_q;
   logic        frame_flushed_q;
   logic        st_run_drop_q;
@@ -108,7 +109,9 @@ module dcc_run_labeler (
   logic [8:0]  sweep_ptr_q;
 
   // previous-row fetch
-  logic [9:0]  fetch_ptr_q;
+  // A row holds up to 1,024 runs, so the counts and the fetch pointer are
+  // a bit wider than a run index.
+  logic [10:0] fetch_ptr_q;
   logic        fetch1_valid_q;
   logic        fetch1_two_q;
   logic        fetch2_valid_q;
@@ -145,6 +148,7 @@ module dcc_run_labeler (
   logic [15:0] write2_data_q;
 
   // walk
+  logic [10:0] floor_q;
   logic        best_valid_q;
   logic [8:0]  best_q;
   logic        new_wait_q;
@@ -176,6 +180,8 @@ module dcc_run_labeler (
   logic [2:0]  commit_age_q;
   logic        commit_blocked_q;
   logic [8:0]  commit_other_q;
+  logic        root_known_q;
+  logic [8:0]  root_label_q;
   logic        bank_write_q;
   logic        bank_slot_q;
   logic [COMMITS-1:0]       entry_drop_q;
@@ -328,6 +334,12 @@ module dcc_run_labeler (
 
   logic        after_present;
   logic [10:0] after_first;
+  logic [10:0] after_last;
+  logic [1:0]  after_state;
+  logic [8:0]  after_root;
+
+  logic        third_present;
+  logic [10:0] third_first;
 
   assign head_present  = (win_count_q != 4'd0);
   assign head_first    = slot_first_q[win_head_q];
@@ -336,6 +348,11 @@ module dcc_run_labeler (
   assign head_root     = slot_root_q[win_head_q];
   assign after_present = (win_count_q >= 4'd2);
   assign after_first   = slot_first_q[win_head_q + 3'd1];
+  assign after_last    = slot_last_q[win_head_q + 3'd1];
+  assign after_state   = slot_state_q[win_head_q + 3'd1];
+  assign after_root    = slot_root_q[win_head_q + 3'd1];
+  assign third_present = (win_count_q >= 4'd3);
+  assign third_first   = slot_first_q[win_head_q + 3'd2];
 
   // ---------------------------------------------------------------------------
   // Walk
@@ -349,9 +366,11 @@ module dcc_run_labeler (
   logic        root_below_best;
   logic        merge_need;
   logic        cam_space;
+  logic        idle_skip;
   logic        touch_step;
   logic        skip_step;
   logic        pop;
+  logic        pop_pair;
   logic        merge_fire;
   logic [8:0]  merge_loser;
   logic [8:0]  merge_winner;
@@ -381,16 +400,20 @@ module dcc_run_labeler (
   assign merge_need      = head_has_root && best_valid_q && (head_root != best_q);
   assign cam_space       = (cam_count_q != MERGES[2:0]);
 
-  assign touch_step = walk_on && head_present && head_touch && (head_state == SLOT_DONE)
-                   && (!merge_need || cam_space);
-  assign skip_step  = walk_on && head_present && head_skip;
-  assign pop        = skip_step || (touch_step && !head_keep);
-  assign merge_fire = touch_step && merge_need;
+  // With no run waiting, a previous run that ends before the encoder's floor
+  // column can touch no run still to come, so it is passed without waiting
+  // for one. The floor is registered and lags the encoder by a cycle, which
+  // keeps it a bound because the floor never falls within a row.
+  assign idle_skip = walking && !run_valid && head_present
+                  && (({1'b0, head_last} + 12'd1) < {1'b0, floor_q});
 
   // Compare and select of the smallest root. Held roots are kept canonical
   // by every merge, so the head root needs no further forwarding here.
-  assign merge_loser  = root_below_best ? best_q : head_root;
-  assign merge_winner = root_below_best ? head_root : best_q;
+  logic [8:0] single_loser;
+  logic [8:0] single_winner;
+
+  assign single_loser  = root_below_best ? best_q : head_root;
+  assign single_winner = root_below_best ? head_root : best_q;
 
   always_comb begin
     best_next_valid = best_valid_q;
@@ -403,6 +426,64 @@ module dcc_run_labeler (
     end
   end
 
+  // The head and the previous run after it are passed together when the run
+  // touches both and they carry at most one root, or no root is held yet.
+  // Each choice below comes from registers, and the run's columns only pick
+  // the step.
+  logic        after_touch;
+  logic        after_keep;
+  logic        after_has_root;
+  logic        third_beyond;
+  logic        pair_one_root;
+  logic [8:0]  pair_root;
+  logic        pair_allowed;
+  logic        pair_x_valid;
+  logic [8:0]  pair_x;
+  logic        pair_y_valid;
+  logic [8:0]  pair_y;
+  logic        pair_y_below;
+  logic        pair_merge_need;
+  logic [8:0]  pair_loser;
+  logic [8:0]  pair_winner;
+  logic        pair_best_valid;
+  logic [8:0]  pair_best;
+  logic        pair_step;
+
+  assign after_touch    = ({1'b0, after_first} <= ({1'b0, run_last} + 12'd1));
+  assign after_keep     = (after_last > run_last);
+  assign after_has_root = (after_root != 9'd0);
+  assign third_beyond   = third_present ? ({1'b0, third_first} > ({1'b0, run_last} + 12'd1))
+                                        : ((win_count_q == 4'd2) && fetch_all_done);
+
+  assign pair_one_root = !head_has_root || !after_has_root || (head_root == after_root);
+  assign pair_root     = head_has_root ? head_root : after_root;
+  assign pair_allowed  = pair_one_root || !best_valid_q;
+
+  assign pair_x_valid    = best_valid_q || head_has_root;
+  assign pair_x          = best_valid_q ? best_q : head_root;
+  assign pair_y_valid    = best_valid_q ? (head_has_root || after_has_root) : after_has_root;
+  assign pair_y          = best_valid_q ? pair_root : after_root;
+  assign pair_y_below    = (pair_y < pair_x);
+  assign pair_merge_need = pair_x_valid && pair_y_valid && (pair_x != pair_y);
+  assign pair_loser      = pair_y_below ? pair_x : pair_y;
+  assign pair_winner     = pair_y_below ? pair_y : pair_x;
+  assign pair_best_valid = pair_x_valid || pair_y_valid;
+  assign pair_best       = (pair_y_valid && (!pair_x_valid || pair_y_below)) ? pair_y : pair_x;
+
+  assign pair_step = walk_on && head_present && head_touch && !head_keep && (head_state == SLOT_DONE)
+                  && after_present && after_touch && (after_state == SLOT_DONE)
+                  && pair_allowed && (!pair_merge_need || cam_space);
+
+  assign touch_step = walk_on && head_present && head_touch && (head_state == SLOT_DONE)
+                   && (!merge_need || cam_space) && !pair_step;
+  assign skip_step  = walk_on && head_present && head_skip;
+  assign pop        = skip_step || idle_skip || (touch_step && !head_keep) || pair_step;
+  assign pop_pair   = pair_step && !after_keep;
+  assign merge_fire = (touch_step && merge_need) || (pair_step && pair_merge_need);
+
+  assign merge_loser  = pair_step ? pair_loser : single_loser;
+  assign merge_winner = pair_step ? pair_winner : single_winner;
+
   assign fetch_all_done = (fetch_ptr_q >= prev_count_q) && !fetch1_valid_q && !fetch2_valid_q;
 
   // The previous run after the head lies beyond the run, or none is left.
@@ -412,14 +493,16 @@ module dcc_run_labeler (
 
   // A run ends its walk at the first previous run beyond it, after the last
   // previous run, or on a previous run that reaches past it. A touched head
-  // with nothing more to touch behind it ends the walk in the same step.
+  // or pair with nothing more to touch behind it ends the walk in the same
+  // step.
   assign run_end_point = walk_on
                       && ((!head_present && fetch_all_done)
                        || (head_present && !head_skip && !head_touch)
-                       || (touch_step && (head_keep || after_beyond)));
+                       || (touch_step && (head_keep || after_beyond))
+                       || (pair_step && (after_keep || third_beyond)));
 
-  assign final_valid = touch_step ? best_next_valid : best_valid_q;
-  assign final_label = touch_step ? best_next : best_q;
+  assign final_valid = pair_step ? pair_best_valid : (touch_step ? best_next_valid : best_valid_q);
+  assign final_label = pair_step ? pair_best : (touch_step ? best_next : best_q);
 
   // A place in the commit queue is judged on its registered count, so a run
   // that the queue will take waits for no write decision of this cycle.
@@ -429,7 +512,6 @@ module dcc_run_labeler (
   assign finalize_new  = finalize && !final_valid && (queue_count_q != 3'd0);
   assign finalize_drop = finalize && !final_valid && (queue_count_q == 3'd0);
   assign new_wait      = run_end_point && !final_valid && (queue_count_q == 3'd0) && !scan_exhausted;
-
   // ---------------------------------------------------------------------------
   // Row end
   // ---------------------------------------------------------------------------
@@ -492,6 +574,9 @@ module dcc_run_labeler (
   logic        lookup_follow;
   logic        lookup_resolved;
   logic [8:0]  lookup_raw_root;
+  logic        lookup_single_hit;
+  logic        lookup_pair_hit;
+  logic        lookup_loses;
   logic [8:0]  lookup_root;
   logic        compress_request;
 
@@ -507,14 +592,17 @@ module dcc_run_labeler (
   end
 
   // A merge decided in this cycle is applied to the arriving root as well.
-  assign lookup_follow    = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
-  assign lookup_resolved  = read2_lookup && !lookup_follow;
-  assign lookup_raw_root  = cam_hit ? cam_hit_target : read2_addr_q;
-  assign lookup_root      = (merge_fire && (lookup_raw_root == merge_loser)) ? merge_winner
-                                                                            : lookup_raw_root;
-  assign compress_request = lookup_resolved
-                         && ((slot_hop_q[read2_slot_q] == 2'd2)
-                          || ((slot_hop_q[read2_slot_q] == 2'd1) && cam_hit));
+  // The root is compared with both possible losers, as the held roots are.
+  assign lookup_follow     = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
+  assign lookup_resolved   = read2_lookup && !lookup_follow;
+  assign lookup_raw_root   = cam_hit ? cam_hit_target : read2_addr_q;
+  assign lookup_single_hit = (lookup_raw_root == single_loser);
+  assign lookup_pair_hit   = (lookup_raw_root == pair_loser);
+  assign lookup_loses      = pair_step ? lookup_pair_hit : lookup_single_hit;
+  assign lookup_root       = (merge_fire && lookup_loses) ? merge_winner : lookup_raw_root;
+  assign compress_request  = lookup_resolved
+                          && ((slot_hop_q[read2_slot_q] == 2'd2)
+                           || ((slot_hop_q[read2_slot_q] == 2'd1) && cam_hit));
 
   // ---------------------------------------------------------------------------
   // Allocation scan control
@@ -612,6 +700,8 @@ module dcc_run_labeler (
   logic        commit_final;
   logic        commit_quiet;
   logic        commit_forced;
+  logic        root_written;
+  logic        commit_fused;
   logic        commit_needs_port;
   logic        commit_needs_event;
   logic        port_b_free;
@@ -642,28 +732,42 @@ module dcc_run_labeler (
   assign commit_quiet       = commit_merge && (commit_left == 3'd1);
   assign commit_forced      = !commit_valid && (cam_count_q == MERGES[2:0])
                            && (cam_unwritten_q != 3'd0);
-  assign commit_needs_port  = commit_merge || commit_forced || (commit_final && !commit_drop);
-  assign commit_needs_event = commit_needs_port && !commit_quiet;
+
+  // The ROOT word written last in the row is not written again, and a
+  // dropped run leaves it in place. That label cannot have changed since,
+  // because a merged label is never a winner later in its row and the sweep
+  // and compression leave a root of the current row alone. A run whose last
+  // loser is then the only write commits in one cycle, with that loser
+  // written and named in its ADD.
+  assign root_written       = root_known_q && (commit_label == root_label_q);
+  assign commit_fused       = commit_quiet && root_written;
+  assign commit_needs_port  = commit_merge || commit_forced || (commit_final && !commit_drop && !root_written);
+  assign commit_needs_event = (commit_merge && (!commit_quiet || commit_fused)) || commit_forced
+                           || (commit_final && !commit_drop);
   assign port_b_free        = !init_busy_q && !sweep_write;
-  assign commit_go          = commit_needs_port ? (port_b_free && (commit_room || !commit_needs_event))
-                                                : commit_final;
+  assign commit_go          = (commit_needs_port || commit_final)
+                           && (port_b_free || !commit_needs_port)
+                           && (commit_room || !commit_needs_event);
   assign commit_port_go     = commit_go && commit_needs_port;
   assign commit_event_go    = commit_go && commit_needs_event;
   assign commit_write_go    = commit_go && (commit_merge || commit_forced);
-  assign commit_final_go    = commit_go && commit_final;
+  assign commit_final_go    = commit_go && (commit_final || commit_fused);
 
   always_comb begin
     commit_wr_addr = cam_loser_q[cam_write_ptr_q];
     commit_wr_data = equiv_word(STATE_MERGED, row_tag_q,
                                 commit_forced ? cam_target_q[cam_write_ptr_q] : commit_label);
     commit_event   = {EV_MERGE, commit_wr_data[8:0], cam_loser_q[cam_write_ptr_q], 76'd0};
+    if (commit_final || commit_fused) begin
+      commit_event = {commit_new ? EV_NEW : EV_ADD, commit_label,
+                      commit_fused ? cam_loser_q[cam_write_ptr_q] : commit_other_q,
+                      entry_row_q[commit_head_q], entry_first_q[commit_head_q],
+                      entry_last_q[commit_head_q], entry_sum_q[commit_head_q],
+                      entry_peak_q[commit_head_q]};
+    end
     if (commit_final) begin
       commit_wr_addr = commit_label;
       commit_wr_data = equiv_word(STATE_ROOT, row_tag_q, commit_label);
-      commit_event   = {commit_new ? EV_NEW : EV_ADD, commit_label, commit_other_q,
-                        entry_row_q[commit_head_q], entry_first_q[commit_head_q],
-                        entry_last_q[commit_head_q], entry_sum_q[commit_head_q],
-                        entry_peak_q[commit_head_q]};
     end
   end
 
@@ -814,8 +918,8 @@ module dcc_run_labeler (
       flush_left_q    <= 2'd0;
       had_row_q       <= 1'b0;
       row_tag_q       <= 2'd0;
-      cur_count_q     <= 10'd0;
-      prev_count_q    <= 10'd0;
+      cur_count_q     <= 11'd0;
+      prev_count_q    <= 11'd0;
       cursor_q        <= 9'd1;
       frame_flushed_q <= 1'b0;
       st_run_drop_q   <= 1'b0;
@@ -849,14 +953,14 @@ module dcc_run_labeler (
         frame_open_q <= 1'b1;
         had_row_q    <= 1'b0;
         row_tag_q    <= run_row[1:0];
-        cur_count_q  <= 10'd0;
-        prev_count_q <= 10'd0;
+        cur_count_q  <= 11'd0;
+        prev_count_q <= 11'd0;
         cursor_q     <= 9'd1;
       end
 
       // runs of the row
       if (finalize) begin
-        cur_count_q <= cur_count_q + 10'd1;
+        cur_count_q <= cur_count_q + 11'd1;
       end
       if (finalize_new) begin
         cursor_q <= next_label(queue_label_q[queue_head_q]);
@@ -866,7 +970,7 @@ module dcc_run_labeler (
       if (end_row_accept) begin
         had_row_q    <= 1'b1;
         row_tag_q    <= row_tag_q + 2'd1;
-        cur_count_q  <= 10'd0;
+        cur_count_q  <= 11'd0;
         prev_count_q <= cur_count_q;
       end
 
@@ -917,7 +1021,7 @@ module dcc_run_labeler (
                         + (fetch2_valid_q ? 5'd2 : 5'd0);
   assign fetch_issue    = walking && !closing && (fetch_ptr_q < prev_count_q)
                        && (window_claimed <= 5'(WINDOW - 2));
-  assign fetch_two      = (fetch_ptr_q + 10'd1) < prev_count_q;
+  assign fetch_two      = (fetch_ptr_q + 11'd1) < prev_count_q;
 
   // bank of the previous row
   assign prev_bank      = !row_tag_q[0];
@@ -926,20 +1030,20 @@ module dcc_run_labeler (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_ptr_q    <= 10'd0;
+      fetch_ptr_q    <= 11'd0;
       fetch1_valid_q <= 1'b0;
       fetch1_two_q   <= 1'b0;
       fetch2_valid_q <= 1'b0;
       fetch2_two_q   <= 1'b0;
     end
     else if (restart || row_start || closing) begin
-      fetch_ptr_q    <= 10'd0;
+      fetch_ptr_q    <= 11'd0;
       fetch1_valid_q <= 1'b0;
       fetch2_valid_q <= 1'b0;
     end
     else begin
       if (fetch_issue) begin
-        fetch_ptr_q <= fetch_ptr_q + 10'd2;
+        fetch_ptr_q <= fetch_ptr_q + 11'd2;
       end
       fetch1_valid_q <= fetch_issue;
       fetch1_two_q   <= fetch_two;
@@ -987,6 +1091,19 @@ module dcc_run_labeler (
   logic slot_state_enable;
   logic slot_state_clk;
 
+  // Each held root is compared with both possible losers, so that the step
+  // decision, which comes late, only selects the result.
+  logic [WINDOW-1:0] slot_loses;
+
+  for (genvar k = 0; k < WINDOW; k++) begin : g_slot_loses
+    logic single_hit;
+    logic pair_hit;
+
+    assign single_hit    = (slot_root_q[k] == single_loser);
+    assign pair_hit      = (slot_root_q[k] == pair_loser);
+    assign slot_loses[k] = pair_step ? pair_hit : single_hit;
+  end
+
   assign slot_state_enable = push0 || read_issue || read2_lookup || merge_fire;
 
   dcc_clock_gate u_slot_state_gate (
@@ -1023,7 +1140,7 @@ module dcc_run_labeler (
           slot_root_q[k]  <= lookup_root;
         end
       end
-      else if (merge_fire && (slot_state_q[k] == SLOT_DONE) && (slot_root_q[k] == merge_loser)) begin
+      else if (merge_fire && (slot_state_q[k] == SLOT_DONE) && slot_loses[k]) begin
         slot_root_q[k] <= merge_winner;
       end
     end
@@ -1042,8 +1159,8 @@ module dcc_run_labeler (
     end
     else begin
       win_tail_q  <= win_tail_q + {2'b00, push0} + {2'b00, push1};
-      win_head_q  <= win_head_q + {2'b00, pop};
-      win_count_q <= win_count_q + {3'b000, push0} + {3'b000, push1} - {3'b000, pop};
+      win_head_q  <= win_head_q + {2'b00, pop} + {2'b00, pop_pair};
+      win_count_q <= win_count_q + {3'b000, push0} + {3'b000, push1} - {3'b000, pop} - {3'b000, pop_pair};
     end
   end
 
@@ -1055,11 +1172,17 @@ module dcc_run_labeler (
   // lookups and scans are cancelled. Sweep reads always complete.
   logic kill_read1;
   logic keep_issue;
+  logic issue_dropped;
+  logic read1_dropped;
 
-  assign keep_issue = read_issue && !(closing && (read_kind != READ_SWEEP))
-                   && !(pop && grant_lookup && (lookup_slot == win_head_q));
-  assign kill_read1 = (closing && (read1_kind_q != READ_SWEEP))
-                   || (pop && (read1_kind_q == READ_LOOKUP) && (read1_slot_q == win_head_q));
+  assign issue_dropped = (pop && (lookup_slot == win_head_q))
+                      || (pop_pair && (lookup_slot == win_head_q + 3'd1));
+  assign read1_dropped = (pop && (read1_slot_q == win_head_q))
+                      || (pop_pair && (read1_slot_q == win_head_q + 3'd1));
+  assign keep_issue    = read_issue && !(closing && (read_kind != READ_SWEEP))
+                      && !(grant_lookup && issue_dropped);
+  assign kill_read1    = (closing && (read1_kind_q != READ_SWEEP))
+                      || ((read1_kind_q == READ_LOOKUP) && read1_dropped);
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1101,6 +1224,15 @@ module dcc_run_labeler (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
+      floor_q <= 11'd0;
+    end
+    else begin
+      floor_q <= run_floor;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       best_valid_q <= 1'b0;
       best_q       <= 9'd0;
       new_wait_q   <= 1'b0;
@@ -1113,6 +1245,10 @@ module dcc_run_labeler (
       new_wait_q <= new_wait;
       if (finalize) begin
         best_valid_q <= 1'b0;
+      end
+      else if (pair_step) begin
+        best_valid_q <= pair_best_valid;
+        best_q       <= pair_best;
       end
       else if (touch_step) begin
         best_valid_q <= best_next_valid;
@@ -1193,8 +1329,18 @@ module dcc_run_labeler (
   // write through memory or the write history.
   logic cam_data_clk;
   logic cam_retire;
+  logic [MERGES-1:0] cam_loses;
 
   assign cam_retire = cam_valid_q[cam_head_q] && cam_written_q[cam_head_q];
+
+  for (genvar k = 0; k < MERGES; k++) begin : g_cam_loses
+    logic single_hit;
+    logic pair_hit;
+
+    assign single_hit   = (cam_target_q[k] == single_loser);
+    assign pair_hit     = (cam_target_q[k] == pair_loser);
+    assign cam_loses[k] = pair_step ? pair_hit : single_hit;
+  end
 
   dcc_clock_gate u_cam_gate (
     .clk         (clk),
@@ -1205,7 +1351,7 @@ module dcc_run_labeler (
 
   always_ff @(posedge cam_data_clk) begin
     for (int k = 0; k < MERGES; k++) begin
-      if (cam_valid_q[k] && (cam_target_q[k] == merge_loser)) begin
+      if (cam_valid_q[k] && cam_loses[k]) begin
         cam_target_q[k] <= merge_winner;
       end
     end
@@ -1281,7 +1427,7 @@ module dcc_run_labeler (
       entry_new_q[k]   <= finalize_new;
       entry_label_q[k] <= finalize_drop ? 9'd0
                         : (finalize_new ? queue_label_q[queue_head_q] : final_label);
-      entry_index_q[k] <= cur_count_q;
+      entry_index_q[k] <= cur_count_q[9:0];
       entry_row_q[k]   <= run_row;
       entry_first_q[k] <= run_first;
       entry_last_q[k]  <= run_last;
@@ -1298,6 +1444,8 @@ module dcc_run_labeler (
       commit_age_q     <= 3'd0;
       commit_blocked_q <= 1'b0;
       commit_other_q   <= 9'd0;
+      root_known_q     <= 1'b0;
+      root_label_q     <= 9'd0;
       walk_losers_q    <= 3'd0;
       bank_write_q     <= 1'b0;
       bank_slot_q      <= 1'b0;
@@ -1308,10 +1456,20 @@ module dcc_run_labeler (
       commit_head_q  <= 1'b0;
       commit_tail_q  <= 1'b0;
       commit_other_q <= 9'd0;
+      root_known_q   <= 1'b0;
       walk_losers_q  <= 3'd0;
       bank_write_q   <= 1'b0;
     end
     else begin
+      // last ROOT word written in the row
+      if (row_start) begin
+        root_known_q <= 1'b0;
+      end
+      else if (commit_port_go && commit_final) begin
+        root_known_q <= 1'b1;
+        root_label_q <= commit_label;
+      end
+
       commit_count_q <= commit_count_q + {1'b0, finalize} - {1'b0, commit_final_go};
       bank_write_q   <= finalize;
       if (finalize) begin
@@ -1341,7 +1499,7 @@ module dcc_run_labeler (
         if (commit_age_q != 3'd7) begin
           commit_age_q <= commit_age_q + 3'd1;
         end
-        if (commit_needs_port && !commit_go) begin
+        if ((commit_needs_port || commit_needs_event) && !commit_go) begin
           commit_blocked_q <= 1'b1;
         end
       end
