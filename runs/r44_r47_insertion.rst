@@ -118,18 +118,37 @@ Hold buffers at the tree        1,761            1,761            816
 Setup after the route's repair  +0.049 ns        \-               +0.060 ns
 ==============================  ===============  ===============  ===============
 
-r42's global-route estimate of 3.756 ns came out as 3.601 ns at sign-off,
-so r47's 3.151 ns would land near 3.0 ns if the same offset holds. The
-winner records stay the latest subtree. r47 went no further than the
-global route.
+r42's global-route estimate of 3.756 ns came out as 3.601 ns at sign-off.
+r47 was then routed and finished in the same clone (detailed route to 0
+violations, with two antenna rounds), and its base database was read on
+sign-off's parasitics, as the first ECO round reads them.
+
+The routed figures are given below.
+
+==================================  ==================  ==================
+Figure, sign-off's parasitics       r42 base            r47 base
+==================================  ==================  ==================
+Latest register (slow, own script)  3.377 ns            3.122 ns
+Earliest register                   2.135 ns            2.108 ns
+Setup at slow                       -0.132 ns, 2        met
+Hold at fast                        -0.112 ns, 24       -0.048 ns, 13
+Clock-pin slew at typical           320 ps, 14 pins     216 ps, 14 pins
+Slew / capacitance pins             \-                  263 / 8
+==================================  ==================  ==================
+
+r42's two ECO rounds took its latest register from 3.377 to 3.601 ns,
+mostly by clock leaf buffers put in series with the tree's leaf drivers.
+r47's first ECO round put 12 such buffers on 9 nets. Its ECO rounds were
+still running when this record was written, so r47 has no final figure.
+The winner records stay the latest subtree.
 
 5 What follows
 ==============
 
 The tail comes from routing, after the tree builder has balanced on
 estimates, and most of it from the clock wire's layers. The clock-layers
-change goes into the next full run. It leaves about 0.15 ns of the winner
-records' subtree over the bulk, and first-round clock leaf buffers in
-series add 0.17 to 0.20 ns on two groups. Splitting such leaf nets by a
-clone of their driver instead, and the delay buffer step of section 3,
-are the next steps if that run still misses the target.
+change is on the head of the repository. It leaves the winner records'
+subtree 0.12 ns over the target on the routed base database, and the ECO
+rounds' clock leaf buffers in series added 0.22 ns in r42. Splitting such
+leaf nets by a clone of their driver instead of a buffer in series, and
+the delay buffer step of section 3, are the next steps.
