@@ -10,7 +10,7 @@
 # 0.5 ns later than the tree stage had balanced them (r46). On r42's tree,
 # the global route's latest register fell from 3.756 to 3.289 ns with
 # clocks on the upper pair, with no overflow and Metal4 and Metal5 still
-# under 15% used (r47a).
+# under 15% used (scratch global routes beside r47).
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Metal2 is kept lighter than the rest because pin access crowds it, but
