@@ -138,8 +138,14 @@ Slew / capacitance pins             \-                  263 / 8
 
 r42's two ECO rounds took its latest register from 3.377 to 3.601 ns,
 mostly by clock leaf buffers put in series with the tree's leaf drivers.
-r47's first ECO round put 12 such buffers on 9 nets. Its ECO rounds were
-still running when this record was written, so r47 has no final figure.
+r47's first ECO round put 12 such buffers on 9 nets and repaired setup,
+hold and the electrical limits to no miss on its own figures, but it
+stopped at its end (FLW-0926): one net stayed over the antenna rule after
+three diode rounds, each of which added one diode. The base variant's
+detailed route had also ended with one net over the rule. So r47 has no
+final database and no final insertion figure, and the antenna repair of
+the ECO round must be looked at before the clock-layers change reaches
+sign-off.
 The winner records stay the latest subtree.
 
 5 What follows
