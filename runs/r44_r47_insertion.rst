@@ -146,6 +146,9 @@ detailed route had also ended with one net over the rule. So r47 has no
 final database and no final insertion figure, and the antenna repair of
 the ECO round must be looked at before the clock-layers change reaches
 sign-off.
+
+The routed base database of r47 is pictured in ``r47_routed.png`` (made
+by ``scripts/layout_png.py``).
 The winner records stay the latest subtree.
 
 5 What follows
