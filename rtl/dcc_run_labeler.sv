@@ -86,6 +86,15 @@ module dcc_run_labeler (
     return (label == LABEL_LAST) ? 9'd1 : label + 9'd1;
   endfunction
 
+  // A root is compared with both possible losers of a merge, so that the
+  // late step decision only selects the result.
+  function automatic logic loses(input logic [8:0] root,
+                                 input logic       pair,
+                                 input logic [8:0] alone,
+                                 input logic [8:0] paired);
+    return pair ? (root == paired) : (root == alone);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -574,8 +583,6 @@ module dcc_run_labeler (
   logic        lookup_follow;
   logic        lookup_resolved;
   logic [8:0]  lookup_raw_root;
-  logic        lookup_single_hit;
-  logic        lookup_pair_hit;
   logic        lookup_loses;
   logic [8:0]  lookup_root;
   logic        compress_request;
@@ -592,13 +599,10 @@ module dcc_run_labeler (
   end
 
   // A merge decided in this cycle is applied to the arriving root as well.
-  // The root is compared with both possible losers, as the held roots are.
   assign lookup_follow     = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
   assign lookup_resolved   = read2_lookup && !lookup_follow;
   assign lookup_raw_root   = cam_hit ? cam_hit_target : read2_addr_q;
-  assign lookup_single_hit = (lookup_raw_root == single_loser);
-  assign lookup_pair_hit   = (lookup_raw_root == pair_loser);
-  assign lookup_loses      = pair_step ? lookup_pair_hit : lookup_single_hit;
+  assign lookup_loses      = loses(lookup_raw_root, pair_step, single_loser, pair_loser);
   assign lookup_root       = (merge_fire && lookup_loses) ? merge_winner : lookup_raw_root;
   assign compress_request  = lookup_resolved
                           && ((slot_hop_q[read2_slot_q] == 2'd2)
@@ -1091,17 +1095,11 @@ module dcc_run_labeler (
   logic slot_state_enable;
   logic slot_state_clk;
 
-  // Each held root is compared with both possible losers, so that the step
-  // decision, which comes late, only selects the result.
+  // held roots that lose in this cycle's merge
   logic [WINDOW-1:0] slot_loses;
 
   for (genvar k = 0; k < WINDOW; k++) begin : g_slot_loses
-    logic single_hit;
-    logic pair_hit;
-
-    assign single_hit    = (slot_root_q[k] == single_loser);
-    assign pair_hit      = (slot_root_q[k] == pair_loser);
-    assign slot_loses[k] = pair_step ? pair_hit : single_hit;
+    assign slot_loses[k] = loses(slot_root_q[k], pair_step, single_loser, pair_loser);
   end
 
   assign slot_state_enable = push0 || read_issue || read2_lookup || merge_fire;
@@ -1334,12 +1332,7 @@ module dcc_run_labeler (
   assign cam_retire = cam_valid_q[cam_head_q] && cam_written_q[cam_head_q];
 
   for (genvar k = 0; k < MERGES; k++) begin : g_cam_loses
-    logic single_hit;
-    logic pair_hit;
-
-    assign single_hit   = (cam_target_q[k] == single_loser);
-    assign pair_hit     = (cam_target_q[k] == pair_loser);
-    assign cam_loses[k] = pair_step ? pair_hit : single_hit;
+    assign cam_loses[k] = loses(cam_target_q[k], pair_step, single_loser, pair_loser);
   end
 
   dcc_clock_gate u_cam_gate (
