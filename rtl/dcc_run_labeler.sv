@@ -86,13 +86,23 @@ module dcc_run_labeler (
     return (label == LABEL_LAST) ? 9'd1 : label + 9'd1;
   endfunction
 
-  // A root is compared with both possible losers of a merge, so that the
-  // late step decision only selects the result.
-  function automatic logic loses(input logic [8:0] root,
-                                 input logic       pair,
-                                 input logic [8:0] alone,
-                                 input logic [8:0] paired);
-    return pair ? (root == paired) : (root == alone);
+  // A root is compared with the best root and with the head's and the next
+  // slot's roots on their own. The compares between those candidates, which
+  // decide the loser, then only select the result.
+  function automatic logic loses(input logic same_best,
+                                 input logic same_head,
+                                 input logic same_after,
+                                 input logic pair,
+                                 input logic best_valid,
+                                 input logic head_rooted,
+                                 input logic head_below,
+                                 input logic pair_below);
+    logic same_x;
+    logic same_y;
+
+    same_x = best_valid ? same_best : same_head;
+    same_y = (best_valid && head_rooted) ? same_head : same_after;
+    return pair ? (pair_below ? same_x : same_y) : (head_below ? same_best : same_head);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -336,32 +346,80 @@ module dcc_run_labeler (
   // ---------------------------------------------------------------------------
 
   logic        head_present;
-  logic [10:0] head_first;
-  logic [10:0] head_last;
   logic [1:0]  head_state;
   logic [8:0]  head_root;
 
   logic        after_present;
-  logic [10:0] after_first;
-  logic [10:0] after_last;
   logic [1:0]  after_state;
   logic [8:0]  after_root;
 
   logic        third_present;
-  logic [10:0] third_first;
+
+  logic [2:0]  after_slot;
+  logic [2:0]  third_slot;
+
+  assign after_slot    = win_head_q + 3'd1;
+  assign third_slot    = win_head_q + 3'd2;
 
   assign head_present  = (win_count_q != 4'd0);
-  assign head_first    = slot_first_q[win_head_q];
-  assign head_last     = slot_last_q[win_head_q];
   assign head_state    = slot_state_q[win_head_q];
   assign head_root     = slot_root_q[win_head_q];
   assign after_present = (win_count_q >= 4'd2);
-  assign after_first   = slot_first_q[win_head_q + 3'd1];
-  assign after_last    = slot_last_q[win_head_q + 3'd1];
-  assign after_state   = slot_state_q[win_head_q + 3'd1];
-  assign after_root    = slot_root_q[win_head_q + 3'd1];
+  assign after_state   = slot_state_q[after_slot];
+  assign after_root    = slot_root_q[after_slot];
   assign third_present = (win_count_q >= 4'd3);
-  assign third_first   = slot_first_q[win_head_q + 3'd2];
+
+  // Per-slot compares
+  // Each slot is compared with the run, the floor, the best root and the
+  // other slots' roots in parallel, and the head pointer selects single bits
+  // of the results. The merge decision then waits for no compare behind the
+  // window multiplexers.
+  logic [WINDOW-1:0]              slot_skipped;
+  logic [WINDOW-1:0]              slot_touched;
+  logic [WINDOW-1:0]              slot_kept;
+  logic [WINDOW-1:0]              slot_floored;
+  logic [WINDOW-1:0]              slot_rooted;
+  logic [WINDOW-1:0]              slot_same_best;
+  logic [WINDOW-1:0]              slot_below_best;
+  logic [WINDOW-1:0]              slot_next_same;
+  logic [WINDOW-1:0]              slot_next_below;
+  logic [WINDOW-1:0][WINDOW-1:0]  slot_same;
+
+  for (genvar k = 0; k < WINDOW; k++) begin : g_slot_compare
+    assign slot_skipped[k]    = ({1'b0, slot_last_q[k]} + 12'd1) < {1'b0, run_first};
+    assign slot_touched[k]    = {1'b0, slot_first_q[k]} <= ({1'b0, run_last} + 12'd1);
+    assign slot_kept[k]       = slot_last_q[k] > run_last;
+    assign slot_floored[k]    = ({1'b0, slot_last_q[k]} + 12'd1) < {1'b0, floor_q};
+    assign slot_rooted[k]     = slot_root_q[k] != 9'd0;
+    assign slot_same_best[k]  = slot_root_q[k] == best_q;
+    assign slot_below_best[k] = slot_root_q[k] < best_q;
+    assign slot_next_same[k]  = slot_same[k][(k + 1) % WINDOW];
+    assign slot_next_below[k] = slot_root_q[(k + 1) % WINDOW] < slot_root_q[k];
+
+    for (genvar j = 0; j < WINDOW; j++) begin : g_same
+      if (j == k) begin : g_self
+        assign slot_same[k][j] = 1'b1;
+      end
+      else if (j > k) begin : g_upper
+        assign slot_same[k][j] = slot_root_q[k] == slot_root_q[j];
+      end
+      else begin : g_lower
+        assign slot_same[k][j] = slot_same[j][k];
+      end
+    end
+  end
+
+  logic head_same_best;
+  logic after_same_best;
+  logic after_below_best;
+  logic head_same_after;
+  logic after_below_head;
+
+  assign head_same_best   = slot_same_best[win_head_q];
+  assign after_same_best  = slot_same_best[after_slot];
+  assign after_below_best = slot_below_best[after_slot];
+  assign head_same_after  = slot_next_same[win_head_q];
+  assign after_below_head = slot_next_below[win_head_q];
 
   // ---------------------------------------------------------------------------
   // Walk
@@ -401,12 +459,12 @@ module dcc_run_labeler (
   logic        quiet;
 
   assign walk_on         = walking && token_run;
-  assign head_skip       = ({1'b0, head_last} + 12'd1) < {1'b0, run_first};
-  assign head_touch      = !head_skip && ({1'b0, head_first} <= ({1'b0, run_last} + 12'd1));
-  assign head_keep       = (head_last > run_last);
-  assign head_has_root   = (head_root != 9'd0);
-  assign root_below_best = (head_root < best_q);
-  assign merge_need      = head_has_root && best_valid_q && (head_root != best_q);
+  assign head_skip       = slot_skipped[win_head_q];
+  assign head_touch      = !head_skip && slot_touched[win_head_q];
+  assign head_keep       = slot_kept[win_head_q];
+  assign head_has_root   = slot_rooted[win_head_q];
+  assign root_below_best = slot_below_best[win_head_q];
+  assign merge_need      = head_has_root && best_valid_q && !head_same_best;
   assign cam_space       = (cam_count_q != MERGES[2:0]);
 
   // With no run waiting, a previous run that ends before the encoder's floor
@@ -414,7 +472,7 @@ module dcc_run_labeler (
   // for one. The floor is registered and lags the encoder by a cycle, which
   // keeps it a bound because the floor never falls within a row.
   assign idle_skip = walking && !run_valid && head_present
-                  && (({1'b0, head_last} + 12'd1) < {1'b0, floor_q});
+                  && slot_floored[win_head_q];
 
   // Compare and select of the smallest root. Held roots are kept canonical
   // by every merge, so the head root needs no further forwarding here.
@@ -458,13 +516,13 @@ module dcc_run_labeler (
   logic [8:0]  pair_best;
   logic        pair_step;
 
-  assign after_touch    = ({1'b0, after_first} <= ({1'b0, run_last} + 12'd1));
-  assign after_keep     = (after_last > run_last);
-  assign after_has_root = (after_root != 9'd0);
-  assign third_beyond   = third_present ? ({1'b0, third_first} > ({1'b0, run_last} + 12'd1))
+  assign after_touch    = slot_touched[after_slot];
+  assign after_keep     = slot_kept[after_slot];
+  assign after_has_root = slot_rooted[after_slot];
+  assign third_beyond   = third_present ? !slot_touched[third_slot]
                                         : ((win_count_q == 4'd2) && fetch_all_done);
 
-  assign pair_one_root = !head_has_root || !after_has_root || (head_root == after_root);
+  assign pair_one_root = !head_has_root || !after_has_root || head_same_after;
   assign pair_root     = head_has_root ? head_root : after_root;
   assign pair_allowed  = pair_one_root || !best_valid_q;
 
@@ -472,8 +530,11 @@ module dcc_run_labeler (
   assign pair_x          = best_valid_q ? best_q : head_root;
   assign pair_y_valid    = best_valid_q ? (head_has_root || after_has_root) : after_has_root;
   assign pair_y          = best_valid_q ? pair_root : after_root;
-  assign pair_y_below    = (pair_y < pair_x);
-  assign pair_merge_need = pair_x_valid && pair_y_valid && (pair_x != pair_y);
+  assign pair_y_below    = best_valid_q ? (head_has_root ? root_below_best : after_below_best)
+                                        : after_below_head;
+  assign pair_merge_need = pair_x_valid && pair_y_valid
+                        && (best_valid_q ? !(head_has_root ? head_same_best : after_same_best)
+                                         : !head_same_after);
   assign pair_loser      = pair_y_below ? pair_x : pair_y;
   assign pair_winner     = pair_y_below ? pair_y : pair_x;
   assign pair_best_valid = pair_x_valid || pair_y_valid;
@@ -497,7 +558,7 @@ module dcc_run_labeler (
 
   // The previous run after the head lies beyond the run, or none is left.
   // It cannot lie before the run when the head touches it.
-  assign after_beyond = after_present ? ({1'b0, after_first} > ({1'b0, run_last} + 12'd1))
+  assign after_beyond = after_present ? !after_touch
                                       : ((win_count_q == 4'd1) && fetch_all_done);
 
   // A run ends its walk at the first previous run beyond it, after the last
@@ -602,7 +663,9 @@ module dcc_run_labeler (
   assign lookup_follow     = read2_lookup && !cam_hit && (read_state == STATE_MERGED);
   assign lookup_resolved   = read2_lookup && !lookup_follow;
   assign lookup_raw_root   = cam_hit ? cam_hit_target : read2_addr_q;
-  assign lookup_loses      = loses(lookup_raw_root, pair_step, single_loser, pair_loser);
+  assign lookup_loses      = loses(lookup_raw_root == best_q, lookup_raw_root == head_root,
+                                   lookup_raw_root == after_root, pair_step, best_valid_q,
+                                   head_has_root, root_below_best, pair_y_below);
   assign lookup_root       = (merge_fire && lookup_loses) ? merge_winner : lookup_raw_root;
   assign compress_request  = lookup_resolved
                           && ((slot_hop_q[read2_slot_q] == 2'd2)
@@ -1099,7 +1162,8 @@ module dcc_run_labeler (
   logic [WINDOW-1:0] slot_loses;
 
   for (genvar k = 0; k < WINDOW; k++) begin : g_slot_loses
-    assign slot_loses[k] = loses(slot_root_q[k], pair_step, single_loser, pair_loser);
+    assign slot_loses[k] = loses(slot_same_best[k], slot_same[k][win_head_q], slot_same[k][after_slot],
+                                 pair_step, best_valid_q, head_has_root, root_below_best, pair_y_below);
   end
 
   assign slot_state_enable = push0 || read_issue || read2_lookup || merge_fire;
@@ -1332,7 +1396,9 @@ module dcc_run_labeler (
   assign cam_retire = cam_valid_q[cam_head_q] && cam_written_q[cam_head_q];
 
   for (genvar k = 0; k < MERGES; k++) begin : g_cam_loses
-    assign cam_loses[k] = loses(cam_target_q[k], pair_step, single_loser, pair_loser);
+    assign cam_loses[k] = loses(cam_target_q[k] == best_q, cam_target_q[k] == head_root,
+                                cam_target_q[k] == after_root, pair_step, best_valid_q,
+                                head_has_root, root_below_best, pair_y_below);
   end
 
   dcc_clock_gate u_cam_gate (
