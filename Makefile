@@ -27,7 +27,7 @@ STAMP     := python3 scripts/stamp.py
 
 .PHONY: synth floorplan place cts route final eco eco2 paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
-        power-faults taps paths check-floorplan-faults clean-flow model-test function FORCE
+        power-faults taps paths check-floorplan-faults clean-flow model-test function rtl-equiv rtl-equiv-faults FORCE
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -226,6 +226,14 @@ function: model-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 3
 
 ci: function ci-flow early
+
+# Equivalence of one module with its version at a base commit, for changes
+# that keep every register
+rtl-equiv:
+	python3 scripts/rtl_equiv.py --base $(BASE) --module $(MODULE)
+
+rtl-equiv-faults:
+	bash tests/cases/rtl_equiv_faults/run.sh
 
 # Sign-off reads the second ECO round's variant. The own checks and the
 # views run whatever the verdict, and any failure fails.
