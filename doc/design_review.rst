@@ -245,12 +245,12 @@ The findings at layout are listed below.
     run count to 0. The fault dates from
     the first labeler and was found by a
     review of the line-time change.
-40  The labeler's merge decision misses   serious   Each slot is compared in parallel with the  ``dcc_run_labeler`` (window head,           Equivalence of the labeler before and after
-    setup at the global route by 0.321              run, the floor, the best root and the       ``loses``)                                  by Yosys (equiv_make, equiv_simple and
-    ns on 198 endpoints (r49, a5857b2).             other slots' roots. The head pointer                                                    equiv_induct, all 2,246 points proven; one
-    The path runs from the window head              selects single result bits, and a held                                                  swapped select is found), sign-off bench,
-    pointer through the slot                        root's loss is selected from its equality                                               coverage and mutants; timing in the next
-    multiplexers, the compare of the two            with each candidate. The function is                                                    routed run
+40  The labeler's merge decision misses   serious   Each slot is compared in parallel with the  ``dcc_run_labeler`` (window head,           ``make rtl-equiv`` of the labeler against
+    setup at the global route by 0.321              run, the floor, the best root and the       ``loses``)                                  1ec3a75 (2,246 points proven) and ``make
+    ns on 198 endpoints (r49, a5857b2).             other slots' roots. The head pointer                                                    rtl-equiv-faults``, sign-off bench,
+    The path runs from the window head              selects single result bits, and a held                                                  coverage and mutants; setup in r50
+    pointer through the slot                        root's loss is selected from its equality
+    multiplexers, the compare of the two            with each candidate. The function is
     candidate roots, the compare of each            unchanged.
     held root with the loser and the
     merge select into slot_root_q, about
