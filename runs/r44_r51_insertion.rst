@@ -1,5 +1,5 @@
 ==============================================
-r44 to r47 Clock insertion
+r44 to r51 Clock insertion
 ==============================================
 
 1 Where the delay is
@@ -151,7 +151,37 @@ The routed base database of r47 is pictured in ``r47_routed.png`` (made
 by ``scripts/layout_png.py``).
 The winner records stay the latest subtree.
 
-5 What follows
+5 r51: taking delay buffers out at the global route
+===================================================
+
+The removal of section 3 was tried earlier in the flow, where a new route
+costs a minute. A scratch session on r47's tree database (head flow, RTL
+of r42) routed it globally as the flow does, read the latencies at slow
+on the global route's estimate, and took delay buffers out of the latest
+register's clock path one at a time, where every register below the
+buffer stayed at 2.35 ns or later. It stopped after 200 steps, with 20
+buffers out, and routed globally again. On the tree stage's placement
+estimate the same rule took the latest register only from 2.723 to about
+2.55 ns, because the tail forms in routing.
+
+The figures are given below (global-route estimate, slow).
+
+==============================  ===============  ===============  ===============
+Figure                          r47 tree         20 buffers out,  20 buffers out,
+                                                 old routes       routed again
+==============================  ===============  ===============  ===============
+Latest register                 3.151 ns         3.221 ns         3.290 ns
+99th percentile                 3.108 ns         \-               2.929 ns
+Earliest register               2.253 ns         2.228 ns         2.227 ns
+==============================  ===============  ===============  ===============
+
+The bulk of the tail moved down, but the latest register moved up. Each
+removal hands the buffer's wire to the buffer above it, whose other
+branches then see the added load, and the steps that read only the path
+of the current latest register do not see that. The step was not taken
+into the flow.
+
+6 What follows
 ==============
 
 The tail comes from routing, after the tree builder has balanced on
