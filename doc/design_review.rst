@@ -245,14 +245,15 @@ The findings at layout are listed below.
     run count to 0. The fault dates from
     the first labeler and was found by a
     review of the line-time change.
-40  The labeler's merge decision misses   serious   Each slot is compared in parallel with the  ``dcc_run_labeler`` (window head,           ``make rtl-equiv`` of the labeler against
-    setup at the global route by 0.321              run, the floor, the best root and the       ``loses``)                                  1ec3a75 (2,246 points proven) and ``make
-    ns on 198 endpoints (r49, a5857b2).             other slots' roots. The head pointer                                                    rtl-equiv-faults``, sign-off bench,
-    The path runs from the window head              selects single result bits, and a held                                                  coverage and mutants; setup in r50
-    pointer through the slot                        root's loss is selected from its equality
-    multiplexers, the compare of the two            with each candidate. The function is
-    candidate roots, the compare of each            unchanged.
-    held root with the loser and the
-    merge select into slot_root_q, about
-    45 gates.
+40  The labeler's merge decision misses   serious   Each slot's root is compared in parallel    ``dcc_run_labeler`` (window head,           ``make rtl-equiv`` of the labeler against
+    setup at the global route by 0.321              with the best root and the other slots'     ``loses``)                                  1ec3a75 (2,301 points proven) and ``make
+    ns on 198 endpoints (r49, a5857b2).             roots, and the head pointer selects single                                              rtl-equiv-faults``, sign-off bench,
+    The path runs from the window head              result bits. A held root's loss is                                                      coverage and mutants; setup in r52
+    pointer through the slot                        selected from its equality with each
+    multiplexers, the compare of the two            candidate. The run's columns, which come
+    candidate roots, the compare of each            late from the encoder, are still compared
+    held root with the loser and the                with the selected slots: comparing them
+    merge select into slot_root_q, about            per slot (f864af1) made the commit path
+    45 gates.                                       0.5 ns worse at the tree stage (r50,
+                                                    stopped). The function is unchanged.
 ==  ====================================  ========  ==========================================  ==========================================  ===========================================

@@ -346,14 +346,19 @@ module dcc_run_labeler (
   // ---------------------------------------------------------------------------
 
   logic        head_present;
+  logic [10:0] head_first;
+  logic [10:0] head_last;
   logic [1:0]  head_state;
   logic [8:0]  head_root;
 
   logic        after_present;
+  logic [10:0] after_first;
+  logic [10:0] after_last;
   logic [1:0]  after_state;
   logic [8:0]  after_root;
 
   logic        third_present;
+  logic [10:0] third_first;
 
   logic [2:0]  after_slot;
   logic [2:0]  third_slot;
@@ -362,21 +367,24 @@ module dcc_run_labeler (
   assign third_slot    = win_head_q + 3'd2;
 
   assign head_present  = (win_count_q != 4'd0);
+  assign head_first    = slot_first_q[win_head_q];
+  assign head_last     = slot_last_q[win_head_q];
   assign head_state    = slot_state_q[win_head_q];
   assign head_root     = slot_root_q[win_head_q];
   assign after_present = (win_count_q >= 4'd2);
+  assign after_first   = slot_first_q[after_slot];
+  assign after_last    = slot_last_q[after_slot];
   assign after_state   = slot_state_q[after_slot];
   assign after_root    = slot_root_q[after_slot];
   assign third_present = (win_count_q >= 4'd3);
+  assign third_first   = slot_first_q[third_slot];
 
   // Per-slot compares
-  // Each slot is compared with the run, the floor, the best root and the
-  // other slots' roots in parallel, and the head pointer selects single bits
-  // of the results. The merge decision then waits for no compare behind the
-  // window multiplexers.
-  logic [WINDOW-1:0]              slot_skipped;
-  logic [WINDOW-1:0]              slot_touched;
-  logic [WINDOW-1:0]              slot_kept;
+  // Each slot's root is compared with the best root and with the other
+  // slots' roots in parallel, and the head pointer selects single bits of
+  // the results, so the merge decision waits for no compare behind the
+  // window multiplexers. The run's columns arrive late from the encoder's
+  // queue, so they are compared with the selected slots instead.
   logic [WINDOW-1:0]              slot_floored;
   logic [WINDOW-1:0]              slot_rooted;
   logic [WINDOW-1:0]              slot_same_best;
@@ -386,9 +394,6 @@ module dcc_run_labeler (
   logic [WINDOW-1:0][WINDOW-1:0]  slot_same;
 
   for (genvar k = 0; k < WINDOW; k++) begin : g_slot_compare
-    assign slot_skipped[k]    = ({1'b0, slot_last_q[k]} + 12'd1) < {1'b0, run_first};
-    assign slot_touched[k]    = {1'b0, slot_first_q[k]} <= ({1'b0, run_last} + 12'd1);
-    assign slot_kept[k]       = slot_last_q[k] > run_last;
     assign slot_floored[k]    = ({1'b0, slot_last_q[k]} + 12'd1) < {1'b0, floor_q};
     assign slot_rooted[k]     = slot_root_q[k] != 9'd0;
     assign slot_same_best[k]  = slot_root_q[k] == best_q;
@@ -459,9 +464,9 @@ module dcc_run_labeler (
   logic        quiet;
 
   assign walk_on         = walking && token_run;
-  assign head_skip       = slot_skipped[win_head_q];
-  assign head_touch      = !head_skip && slot_touched[win_head_q];
-  assign head_keep       = slot_kept[win_head_q];
+  assign head_skip       = ({1'b0, head_last} + 12'd1) < {1'b0, run_first};
+  assign head_touch      = !head_skip && ({1'b0, head_first} <= ({1'b0, run_last} + 12'd1));
+  assign head_keep       = (head_last > run_last);
   assign head_has_root   = slot_rooted[win_head_q];
   assign root_below_best = slot_below_best[win_head_q];
   assign merge_need      = head_has_root && best_valid_q && !head_same_best;
@@ -516,10 +521,10 @@ module dcc_run_labeler (
   logic [8:0]  pair_best;
   logic        pair_step;
 
-  assign after_touch    = slot_touched[after_slot];
-  assign after_keep     = slot_kept[after_slot];
+  assign after_touch    = ({1'b0, after_first} <= ({1'b0, run_last} + 12'd1));
+  assign after_keep     = (after_last > run_last);
   assign after_has_root = slot_rooted[after_slot];
-  assign third_beyond   = third_present ? !slot_touched[third_slot]
+  assign third_beyond   = third_present ? ({1'b0, third_first} > ({1'b0, run_last} + 12'd1))
                                         : ((win_count_q == 4'd2) && fetch_all_done);
 
   assign pair_one_root = !head_has_root || !after_has_root || head_same_after;
@@ -558,7 +563,7 @@ module dcc_run_labeler (
 
   // The previous run after the head lies beyond the run, or none is left.
   // It cannot lie before the run when the head touches it.
-  assign after_beyond = after_present ? !after_touch
+  assign after_beyond = after_present ? ({1'b0, after_first} > ({1'b0, run_last} + 12'd1))
                                       : ((win_count_q == 4'd1) && fetch_all_done);
 
   // A run ends its walk at the first previous run beyond it, after the last
