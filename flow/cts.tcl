@@ -118,5 +118,40 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# repair_timing can string single-fanout rebuffer cells in series on a path
+# and then fail on it. r50 put 20 in series into the labeler's new_wait_q
+# (2 ns), and taking its 50 such cells out moved the worst slack from -0.806
+# to -0.668 ns with hold still met. The chains are taken out and timing is
+# repaired once more.
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            lappend names [$inst getName] [[lindex $loads 0] getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set chained [rebuffer_chains]
+utl::info FLW 940 "Rebuffer cells in series: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
 # Tree and repair buffers are created after the grid: tie them to it.
 global_connect
