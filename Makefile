@@ -105,7 +105,8 @@ ECO_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco
 ECO_SETTINGS   := ECO_NET_LIMIT=1200 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 \
                   ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer ECO_HOLD_MARGIN=0.05 \
                   ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 \
-                  ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
+                  ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8 \
+                  ECO_ANTENNA_BUFFER=sg13g2_buf_8
 
 # A round: sign-off's parasitics of the variant before it, the round's
 # script on that variant's results, then the flow's report and GDS.
@@ -129,7 +130,8 @@ ECO2_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco2
 FINAL           := $(ECO2_RESULTS)
 ECO2_SETTINGS   := ECO_NET_LIMIT=300 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer \
                    ECO_HOLD_MARGIN=0.02 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 \
-                   ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8
+                   ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8 \
+                   ECO_ANTENNA_BUFFER=sg13g2_buf_8
 
 $(STAMPS)/eco2.sha256: $(STAMPS)/eco.sha256 FORCE
 	@$(STAMP) $@ --files $< flow/eco_final.tcl $(ECO_FILES) --values "$(ECO2_SETTINGS)"

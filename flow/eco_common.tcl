@@ -345,6 +345,112 @@ proc diode_count {} {
     return $count
 }
 
+# Rerouted long nets can break the antenna rules again. The repair works
+# with a margin, since sign-off reads some ratios higher than the router's
+# check: on r38 a rerouted scan net read 228 against 200 at sign-off after
+# check_antennas had found nothing. A pin still over the rule after a round
+# of diodes gets a buffer before the next round.
+proc repair_antenna_rounds {} {
+    set ::antenna_buffers 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set diodes [diode_count]
+        repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+        set added [expr {[diode_count] - $diodes}]
+        utl::info FLW 925 "ECO: antenna round $round, $added diodes"
+        if {$added > 0} {
+            route_touched
+        }
+
+        set sinks [antenna_sinks]
+        if {[llength $sinks] == 0 || $round == 3} {
+            return
+        }
+        buffer_antenna_sinks $sinks
+        report_eco "antenna pins"
+        route_touched
+    }
+}
+
+# Input pins still over the antenna rule, read from the checker's report.
+# A count without a parsed pin stops the round.
+proc antenna_sinks {} {
+    set report $::env(REPORTS_DIR)/${::eco_prefix}_antennas.rpt
+    set count [check_antennas -report_file $report]
+    if {$count == 0} {
+        return {}
+    }
+    set handle [open $report]
+    set pins {}
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line match name]} {
+            set pin $name
+        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+        utl::error FLW 936 "ECO: $count antenna violations, but no pin read from $report"
+    }
+    return $pins
+}
+
+# A diode helps only where the router joins it to the gate's own wire below
+# the violating layer. On r47's base route a 250 um Metal2 run led from the
+# Metal3 trunk to an SCD pin, and the router joined the pin's diodes through
+# a Metal3 jumper, so each round added a diode and the ratio stayed at 225.
+# Such a pin gets a buffer beside it instead: the long wire then ends on the
+# buffer's input, whose gate area (0.73 um2 on sg13g2_buf_8 against 0.23)
+# brings the same wire to about 70.
+proc buffer_antenna_sinks {pins} {
+    set block [ord::get_db_block]
+    set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+
+    global_route -start_incremental
+
+    # Only the new buffers move.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+
+    set nets {}
+    foreach name $pins {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            utl::warn FLW 937 "ECO: antenna pin $name is not a cell input and keeps its violation"
+            continue
+        }
+        lappend nets [$iterm getNet]
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2 * $to_um}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2 * $to_um}]]
+        set number [incr ::antenna_buffers]
+        insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins [list [sta::find_pin $name]] \
+            -location $location -buffer_name ${::eco_prefix}_antennabuf_$number \
+            -net_name ${::eco_prefix}_antennanet_$number
+        utl::info FLW 935 "ECO: $name buffered against its antenna ratio"
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+}
+
 proc finish_eco {} {
     set block [ord::get_db_block]
 
@@ -400,20 +506,7 @@ proc finish_eco {} {
     set route_start [clock seconds]
     route_touched
 
-    # Rerouted long nets can break the antenna rules again. The repair works
-    # with a margin, since sign-off reads some ratios higher than the
-    # router's check: on r38 a rerouted scan net read 228 against 200 at
-    # sign-off after check_antennas had found nothing.
-    for {set round 1} {$round <= 3} {incr round} {
-        set diodes [diode_count]
-        repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-        set added [expr {[diode_count] - $diodes}]
-        utl::info FLW 925 "ECO: antenna round $round, $added diodes"
-        if {$added == 0} {
-            break
-        }
-        route_touched
-    }
+    repair_antenna_rounds
     if {[check_antennas] > 0} {
         utl::error FLW 926 "ECO: antenna violations left after the repair"
     }
