@@ -181,7 +181,85 @@ branches then see the added load, and the steps that read only the path
 of the current latest register do not see that. The step was not taken
 into the flow.
 
-6 What follows
+6 r53: clock leaves split by a copy of their driver
+===================================================
+
+r53 ran both ECO rounds of 0a0816f on r47's routed base database, with
+the RTL and tree of r47. Where a leaf net has clock pins over 140 ps at
+typical, the rounds now split it by a copy of its driver, which takes the
+half of the sinks nearest the slow pins, instead of putting a buffer in
+series. The base's stage stamps were written again for the checkout, so
+that make took r47's database as it stands. r47e, the rounds of 0eaaa2e
+with series leaf buffers on the same database, gives the comparison. The
+latest register was read with the own script on sign-off's slow
+parasitics of each round's database. The first round's clock pins and
+hold are those that the second round reads at its start, on sign-off's
+parasitics of the first round's database, and the second round's are its
+own after its hold repair.
+
+The figures are given below.
+
+==================================  =============  ==============  ==============  ==============
+Figure                              r47 base       r47e round 1,   r53 round 1,    r53 round 2,
+                                                   series buffers  copies          copies
+==================================  =============  ==============  ==============  ==============
+Latest register (slow, own script)  3.122 ns       3.262 ns        3.275 ns        3.268 ns
+Earliest register                   2.108 ns       2.108 ns        2.126 ns        2.126 ns
+Clock leaf cells                    \-             12 buffers      11 copies       13 copies
+Clock pins over 140 ps at typical   14, 216 ps     3, 145 ps       4, 192 ps       0
+Hold at fast                        -0.048 ns, 13  -0.011 ns, 1    -0.046 ns, 15   met
+Setup at slow                       met            met             met             met
+Nets over the antenna rule          1              0               0               0
+==================================  =============  ==============  ==============  ==============
+
+The first round split 9 leaves of the tree, and its second pass split a
+copy's own net and one of those leaves again, with 11 copies in all. The
+second round split a copy's net and one more leaf of the tree. In each
+round the clock pins over 140 ps went to 0 on the round's estimates, but
+after the route 4 pins came back in the first round, against 3 with
+series buffers. The first round's antenna repair added 36 diodes and
+then buffered two pins, ``place25608/A`` and the SCD pin of
+``carry_middle_q[32]``, which r47e buffered too. The second round added
+4 diodes, and both rounds ended with no net over the rule and no routing
+violation.
+
+The latest register moved from 3.122 to 3.275 ns in the first round,
+0.013 ns later than with series buffers. It is ``winner_record_q[23]``,
+and no copy lies on its path. Its leaf driver ``clkbuf_5_25__f`` shares
+its input net with ``clkbuf_5_24__f``, whose leaf got the copy
+``eco_clkclone_5``. The copy's input joined that net, which was then
+routed again with the round's touched nets. The lines of the own script
+for this branch on r47's base and on r53's second round are given below.
+
+::
+
+  clock_insertion:       2.801  rise   sg13g2_buf_16           clkbuf_3_6_0_u_feature_accumulator.u_winner_gate.gclk/X
+  clock_insertion:       2.916  rise   sg13g2_buf_16           clkbuf_5_25__f_u_feature_accumulator.u_winner_gate.gclk/A
+  clock_insertion:       3.119  rise   sg13g2_buf_16           clkbuf_5_25__f_u_feature_accumulator.u_winner_gate.gclk/X
+
+  clock_insertion:       2.821  rise   sg13g2_buf_16           clkbuf_3_6_0_u_feature_accumulator.u_winner_gate.gclk/X
+  clock_insertion:       3.018  rise   sg13g2_buf_16           clkbuf_5_25__f_u_feature_accumulator.u_winner_gate.gclk/A
+  clock_insertion:       3.265  rise   sg13g2_buf_16           clkbuf_5_25__f_u_feature_accumulator.u_winner_gate.gclk/X
+
+The wire to ``clkbuf_5_25__f`` went from 0.115 to 0.197 ns, and the
+buffer itself from 0.203 to 0.247 ns on the slower input slew. The copy
+thus moves the delay from the split leaf onto its neighbours, much as the
+series buffer added it to the leaf itself. The scratch trial of aff7b14
+(3.081 ns) read the changed nets from placement, which does not see
+their new route.
+
+r53's first attempt stopped in the first round at ``repair_design`` on
+EST-0104 (inconsistent parasitics state). The copies are made on the
+database, which marks their nets for a new estimate, and only a full
+estimate clears the marks. 0a0816f reads sign-off's parasitics again
+after the splits and estimates the split nets over them, and the second
+attempt ran through both rounds. ``make clock-insertion`` fails on r53
+with 3.268 ns against 3.0 ns, as it would on r47's base. ``make signoff``,
+the own checks and the views were not run, so the second round's timing
+after its route was not read on sign-off's parasitics. r47e's second
+round has no insertion figure.
+
+7 What follows
 ==============
 
 The tail comes from routing, after the tree builder has balanced on
@@ -189,5 +267,6 @@ estimates, and most of it from the clock wire's layers. The clock-layers
 change is on the head of the repository. It leaves the winner records'
 subtree 0.12 ns over the target on the routed base database, and the ECO
 rounds' clock leaf buffers in series added 0.22 ns in r42. Splitting such
-leaf nets by a clone of their driver instead of a buffer in series, and
-the delay buffer step of section 3, are the next steps.
+leaf nets by a copy of their driver gained nothing over the series
+buffers in r53 (section 6), since the copy loads and reroutes the net
+above it. The delay buffer step of section 3 is the next step.
