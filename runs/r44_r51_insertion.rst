@@ -269,4 +269,9 @@ subtree 0.12 ns over the target on the routed base database, and the ECO
 rounds' clock leaf buffers in series added 0.22 ns in r42. Splitting such
 leaf nets by a copy of their driver gained nothing over the series
 buffers in r53 (section 6), since the copy loads and reroutes the net
-above it. The delay buffer step of section 3 is the next step.
+above it, and taking delay buffers out at the global route loaded the
+buffers above them in the same way (r51, section 5). On r47's tree
+database the winner records' 128 registers lie over about 620 by 530 um,
+with leaf nets of up to 440 um for four loads, so their subtree is the
+latest after routing whatever is done to the tree above it. Keeping each
+gated group's registers together in placement is the next step.
