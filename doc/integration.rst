@@ -454,9 +454,10 @@ are missed on the project's own checks of r42, and its RTL has one
 functional fault found after it, so the block passes sign-off but does not
 meet every target of the specification. The clock insertion delay is a row
 of the project's own in ``signoff/pending``. The line time at the
-run-density bound and the fault are mended in the RTL after r42, which
-passes the testbench but has not been laid out yet, so they have no row
-there.
+run-density bound and the fault are mended in the RTL after r42, so they
+have no row there. Run r52 laid that RTL out and passed the sign-off
+command, with the insertion delay at 3.670 ns, but it is not a release,
+and every figure of this document is r42's.
 
 The open items are listed below.
 
