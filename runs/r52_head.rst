@@ -25,7 +25,27 @@ The sign-off command (``-D variant=eco2 --record``), ``make -k
 own-checks`` and then ``make views`` ran side by side on the second
 round's database, as the commands of ``make signoff``.
 
-2 Stages
+2 r50, stopped
+==============
+
+r50 was ``make signoff NUM_CORES=8`` in a clean clone of f864af1, whose
+labeler also compared every slot with the run's columns. Those columns
+come late from the encoder's queue, so the compare moved behind the
+window multiplexers on the commit path. Its tree stage started its
+repair worse than r49's (-0.878 ns), and its global-route repair did not
+move, so it was stopped. The repairs' own lines are given below.
+
+.. code-block:: text
+
+   tree stage      0* | ... |   -1.397 | ... | 309 | u_run_labeler.g_commit[1].u_entry_gate.u_cell/GATE
+   tree stage   final | ... |   -0.565 | ... | 187 | u_run_labeler.g_commit[0].u_entry_gate.u_cell/GATE
+   global route  511* | ... |   -1.151 | ... | 801 | u_run_labeler.new_wait_q$_DFF_PN0_/D
+
+The worst path into ``new_wait_q`` ended in 20 rebuffer cells in series
+(2 ns), which 0bd1bca takes out at the tree stage. f6db287 compares the
+columns after the multiplexers again.
+
+3 Stages
 ========
 
 The figures of each stage are given below. Those of the tree and global
@@ -60,7 +80,7 @@ rule, ``A_DIN[25]`` of ``u_line_buffer.u_row0_lo``. It is a macro pin,
 which the new buffer step passes by (FLW-0937), and the second diode
 round cleared it with one diode. Both rounds ended with no antenna net.
 
-3 Sign-off
+4 Sign-off
 ==========
 
 The sign-off command gave **SIGNOFF PASS** with 29 checks passed, on the
@@ -97,7 +117,7 @@ Cell area                         1,144,200 um2               1,123,900 um2
 Power on the workload, typical    87.92 mW                    91.50 mW
 ================================  ==========================  ==========================
 
-4 Own checks
+5 Own checks
 ============
 
 ``make -k own-checks`` passed every check but the insertion delay. The
@@ -126,7 +146,7 @@ takes 0.37 ns and its wire to the subtree's root 0.09 ns more, so a
 stronger clock gate or a buffer that drives the root directly is needed
 there. Without derates the latest register reads 3.495 ns.
 
-5 Not covered
+6 Not covered
 =============
 
 - r52's stages ran at three commits of one clone, and the sign-off
