@@ -25,7 +25,7 @@ RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,s
 TOOLS     := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan place cts route final eco eco2 paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff own-checks \
+.PHONY: synth floorplan place cts route final eco eco2 paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff signoff-verdict signoff-checks own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
         power-faults taps paths check-floorplan-faults clean-flow model-test function rtl-equiv rtl-equiv-faults FORCE
 
@@ -237,11 +237,21 @@ rtl-equiv:
 rtl-equiv-faults:
 	bash tests/cases/rtl_equiv_faults/run.sh
 
-# Sign-off reads the second ECO round's variant. The own checks and the
-# views run whatever the verdict, and any failure fails.
+# Sign-off reads the second ECO round's variant. The sign-off command runs
+# beside the own checks and then the views, since all three only read the
+# final database and the command's rule decks take most of its hour (r52:
+# 67 of 75 minutes). The own checks and the views run whatever the verdict,
+# and any failure fails. SIGNOFF_FLAGS passes options to the command, such
+# as --record.
+SIGNOFF_FLAGS ?=
 signoff: eco2
-	status=0; signoff run signoff/$(DESIGN).toml -D variant=eco2 || status=$$?; \
-	    $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff-verdict signoff-checks
+
+signoff-verdict: eco2
+	signoff run signoff/$(DESIGN).toml -D variant=eco2 -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-checks: eco2
+	status=0; $(MAKE) -k own-checks || status=1; $(MAKE) views || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # Own checks of the final netlist
