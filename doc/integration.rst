@@ -11,20 +11,19 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r42, which is release 1.1.
-It was built in a clean clone, the base stages at a0f71c6, the first
-ECO round at 021af42 and the second ECO round at 46cd9e8. The commits in
-between change only the ECO stages and their settings, none of them an
-input of an earlier stage, so the layout is that of a clean clone of
-46cd9e8. The sign-off command, the project's own checks and
-``make views`` ran at 0c920e0 on the second round's routed database, from
-which the views were written. The sign-off command gave SIGNOFF PASS with
-29 checks passed, and every own check passed except the clock insertion
-delay (section 3.1). The release run of the sign-off command
-(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``) then
-gave SIGNOFF PASS on the same database, with its record check passed
-against r42's figures. Where r42 gives no figure, the figure of an older
-run is kept and named as that run's.
+The figures of this document come from run r54, which is release 1.2.
+Run r54 is one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a
+clean clone of 2d54ca1. It builds the layout up to the second ECO round's
+GDS and then runs the sign-off command with ``--record`` beside the
+project's own checks, followed by ``make views``, all on the second
+round's routed database, from which the views were written. The sign-off
+command gave SIGNOFF PASS with 29 checks passed, and every own check
+passed except the clock insertion delay (section 3.1). The release run of
+the sign-off command
+(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``) is
+made on the same database, and its record check compares the run with
+r54's figures. Where r54 gives no figure, the figure of an older run is
+kept and named as that run's.
 
 The views are listed below.
 
@@ -52,8 +51,8 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so in the views of r42 the physical netlist
-differs from the other by 109,325 fill cells and 245 antenna diodes.
+tap, end or decap cells, so in the views of r54 the physical netlist
+differs from the other by 108,701 fill cells and 282 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -66,55 +65,57 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. It passed on r42, whose LEF
+the taps and the obstructions of section 7. It passed on r54, whose LEF
 holds 25 signal ports of 302 bits.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. The pins are those of the LEF of r42. Every signal pin
+lower left corner. The pins are those of the LEF of r54. Every signal pin
 touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The north edge
 has no pin.
 
 The pins are listed below by edge, with the span of their centres along
 the edge (y on the west and east edges, x on the south edge). The place of
-each bit is in the LEF.
+each bit is in the LEF. The flow places the pins within their edges, so
+their places can change from one release to the next. Against release
+1.1 (r42) several have moved, every APB pin and ``test_mode`` among them.
 
 =============  ===  ====  ======  ======  =========  =========
 Port           Dir  Bits  Edge    Layer   From (um)  To (um)
 =============  ===  ====  ======  ======  =========  =========
 slope_data     in   128   west    Metal3  564.90     827.82
-slope_sol      in   1     west    Metal3  796.74     796.74
-slope_valid    in   1     west    Metal3  801.78     801.78
-slope_sof      in   1     west    Metal3  819.42     819.42
+slope_sof      in   1     west    Metal3  814.38     814.38
+slope_valid    in   1     west    Metal3  816.06     816.06
+slope_sol      in   1     west    Metal3  821.10     821.10
 slope_ready    out  1     west    Metal3  826.14     826.14
 blob_data      out  64    east    Metal3  612.78     679.14
-blob_valid     out  1     east    Metal3  628.74     628.74
-blob_ready     in   1     east    Metal3  629.58     629.58
-blob_last      out  1     east    Metal3  630.42     630.42
-apb_pwdata     in   32    south   Metal2  1098.72    1222.56
-apb_prdata     out  32    south   Metal2  1099.68    1226.40
-apb_penable    in   1     south   Metal2  1117.92    1117.92
-apb_paddr      in   12    south   Metal2  1174.56    1227.36
-apb_pwrite     in   1     south   Metal2  1175.52    1175.52
-apb_pslverr    out  1     south   Metal2  1190.88    1190.88
-apb_psel       in   1     south   Metal2  1191.84    1191.84
-apb_presetn    in   1     south   Metal2  1192.80    1192.80
-apb_pready     out  1     south   Metal2  1193.76    1193.76
-apb_pclk       in   1     south   Metal2  1212.96    1212.96
+blob_valid     out  1     east    Metal3  640.50     640.50
+blob_ready     in   1     east    Metal3  641.34     641.34
+blob_last      out  1     east    Metal3  658.14     658.14
+apb_penable    in   1     south   Metal2  1098.72    1098.72
+apb_pwdata     in   32    south   Metal2  1099.68    1221.60
+apb_paddr      in   12    south   Metal2  1154.40    1227.36
+apb_pwrite     in   1     south   Metal2  1155.36    1155.36
+apb_pslverr    out  1     south   Metal2  1175.52    1175.52
+apb_psel       in   1     south   Metal2  1176.48    1176.48
+apb_presetn    in   1     south   Metal2  1177.44    1177.44
+apb_pready     out  1     south   Metal2  1178.40    1178.40
+apb_prdata     out  32    south   Metal2  1179.36    1220.64
+apb_pclk       in   1     south   Metal2  1211.04    1211.04
 pix_clk        in   1     south   Metal2  1238.88    1238.88
 pix_rst_n      in   1     south   Metal2  1277.28    1277.28
 scan_out       out  8     south   Metal2  1384.80    1710.24
 scan_in        in   8     south   Metal2  1385.76    1709.28
-test_mode      in   1     south   Metal2  1392.48    1392.48
 scan_en        in   1     south   Metal2  1395.36    1395.36
+test_mode      in   1     south   Metal2  1482.72    1482.72
 =============  ===  ====  ======  ======  =========  =========
 
 ``apb_penable`` and ``apb_pwdata[31:27]`` are not read by the block. They
-stand among the other APB pins, ``apb_penable`` at x = 1,117.92 um and
-``apb_pwdata[31:27]`` at x = 1,119.84 to 1,123.68 um. The APB transfer and
+stand among the other APB pins, ``apb_penable`` at x = 1,098.72 um and
+``apb_pwdata[31:27]`` at x = 1,099.68 to 1,103.52 um. The APB transfer and
 the part that ``apb_penable`` plays in it are given in *Marabou-DCC
 Interface*, section 2. Every input pin carries the gate area of the cells
 it drives, and every output pin the diffusion area of its driver, so that
@@ -139,24 +140,24 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    2.580         1.925                   3.112
-pix_clk   typ     1.636         1.251                   2.081
-pix_clk   fast    1.110         0.867                   1.470
-apb_pclk  slow    0.982         0.716                   0.889
-apb_pclk  typ     0.627         0.464                   0.578
-apb_pclk  fast    0.417         0.317                   0.396
+pix_clk   slow    2.506         1.962                   3.189
+pix_clk   typ     1.610         1.289                   2.110
+pix_clk   fast    1.109         0.904                   1.494
+apb_pclk  slow    1.004         0.701                   0.902
+apb_pclk  typ     0.643         0.457                   0.595
+apb_pclk  fast    0.432         0.314                   0.414
 ========  ======  ============  ======================  ======================
 
-The means are those of the r42 sign-off, and the register spans those of
-the r42 models. The specification limits the insertion delay to 3.0 ns
+The means are those of the r54 sign-off, and the register spans those of
+the r54 models. The specification limits the insertion delay to 3.0 ns
 at the slow corner. The project's own insertion check takes it at the
 latest register, with the SDC's driver at the clock pin and its derates,
-and sign-off's slow parasitics, with their maximum RC. On r42 it reads
-3.601 ns at ``u_feature_accumulator.winner_record_q[51]`` (3.430 ns
+and sign-off's slow parasitics, with their maximum RC. On r54 it reads
+3.670 ns at ``u_feature_accumulator.u_feature3.rd_data[22]`` (3.495 ns
 without derates). The limit is therefore not met (section 9).
-At the slow corner of the r42 sign-off, the registers at the ports stand
-within 0.277 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
-0.070 ns for ``apb_pclk`` (limit 0.6 ns).
+At the slow corner of the r54 sign-off, the registers at the ports stand
+within 0.306 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
+0.091 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
 ----------------
@@ -198,10 +199,12 @@ functional mode's SDC, so that a model never takes another corner's
 delays. Its inputs have no driver, because ``write_timing_model`` counts
 a driving cell into every arc and the top adds its own. With the SDC's
 drivers, the typical model's insertion delay read 0.13 ns longer and its
-clock-to-output 0.15 ns later. These two figures are r13's, because
-neither r31 nor r42 gives such a comparison. A model holds no port delay,
-load or derate. The scan ports have no arc in it, since the functional
-mode holds ``scan_en`` at 0.
+clock-to-output 0.15 ns later. These two figures are r13's, because no
+later run gives such a comparison. A model holds no port delay, load or
+derate. In the models of r54, ``scan_in`` keeps the setup and hold arcs
+of the scan input of the first flip-flop of each chain, which the
+functional mode does not use. ``scan_out`` and ``scan_en`` have no arc,
+since the functional mode holds ``scan_en`` at 0.
 
 Every arc counts from the block's clock pin and includes the insertion
 delay. A setup arc S and a hold arc H at an input, and a clock-to-output
@@ -222,16 +225,16 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 1.624             0.656         H = 0.795             0.365
-slope_ready  C = 3.852             3.588         C = 1.574             0.414
-blob_ready   S = 0.447             0.983         H = 0.703             0.457
-blob out     C = 3.914             2.676         C = 1.349             0.189
-APB in       S = 4.272             5.496         H = 0.224             0.243
-APB out      C = 1.702             10.030        C = 0.540             0.073
+slope in     S = 1.573             0.781         H = 0.871             0.288
+slope_ready  C = 3.445             3.921         C = 1.470             0.311
+blob_ready   S = 0.742             0.762         H = 0.547             0.612
+blob out     C = 3.820             2.696         C = 1.262             0.103
+APB in       S = 3.984             5.762         H = 0.220             0.262
+APB out      C = 1.951             9.803         C = 0.539             0.057
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r42 models (``marabou_dcc_summary.txt``), which
-also lists them port by port, and the margins use the r42 means of
+The arcs are those of the r54 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r54 means of
 section 3.1.
 
 4 Resets
@@ -292,44 +295,44 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 8,616 flip-flops of r42 are scan flip-flops in eight chains. The
+All 8,642 flip-flops of r54 are scan flip-flops in eight chains. The
 chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
 the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
 last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
 operation.
 
-The chains of r42 are listed below.
+The chains of r54 are listed below.
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
 =====  ========  ===========  ============  ======
 0      apb_pclk  scan_in[0]   scan_out[0]   214
-1      pix_clk   scan_in[1]   scan_out[1]   1,200
-2      pix_clk   scan_in[2]   scan_out[2]   1,200
-3      pix_clk   scan_in[3]   scan_out[3]   1,200
-4      pix_clk   scan_in[4]   scan_out[4]   1,201
-5      pix_clk   scan_in[5]   scan_out[5]   1,200
-6      pix_clk   scan_in[6]   scan_out[6]   1,200
-7      pix_clk   scan_in[7]   scan_out[7]   1,201
+1      pix_clk   scan_in[1]   scan_out[1]   1,204
+2      pix_clk   scan_in[2]   scan_out[2]   1,204
+3      pix_clk   scan_in[3]   scan_out[3]   1,204
+4      pix_clk   scan_in[4]   scan_out[4]   1,204
+5      pix_clk   scan_in[5]   scan_out[5]   1,204
+6      pix_clk   scan_in[6]   scan_out[6]   1,204
+7      pix_clk   scan_in[7]   scan_out[7]   1,204
 =====  ========  ===========  ============  ======
 
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,201 cycles, 48.0 us. The chains of r42 passed the own shift
+chain takes 1,204 cycles, 48.2 us. The chains of r54 passed the own shift
 simulation of the final netlist, which shifted each ``pix_clk`` chain for
-2,418 cycles.
+2,424 cycles.
 
 6 Memory BIST
 =============
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
 section 5.5) and is run through the ``MBIST`` register at 0x030. On the
-final netlist of r42 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
-the start write to the ``DONE`` read, and each fault injected into a macro
-was reported in that macro's ``FAIL`` bit. The run is followed by the
-memory initialization of 512 cycles, during which ``slope_ready`` stays
-low.
+final netlist of r54 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+the start write to the ``DONE`` read. A fault was injected into one macro
+of each of the four types, and each was reported in that macro's ``FAIL``
+bit alone. The run is followed by the memory initialization of 512
+cycles, during which ``slope_ready`` stays low.
 
 The chip runs it in this order:
 
@@ -345,7 +348,7 @@ The chip runs it in this order:
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
 initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
-of r42 holds this order. The results are kept until the next start or a
+of r54 holds this order. The results are kept until the next start or a
 pixel reset.
 
 7 Floorplan and supply
@@ -376,136 +379,136 @@ follow-pins and Metal5 straps over the macros' supply pins
 edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
 and the LEF has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents on r42 at the full-load
+The taps are listed below with their currents on r54 at the full-load
 workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    8.91
-VDD   north  880.56      1,924.90    9.12
-VDD   north  1,467.60    1,924.90    9.76
-VDD   south  419.36      10.46       16.50
-VDD   south  1,258.08    10.46       18.22
-VDD   south  2,096.80    10.46       15.75
-VSS   north  293.52      1,914.90    8.29
-VSS   north  880.56      1,914.90    9.59
-VSS   north  1,467.60    1,914.90    9.38
-VSS   south  419.36      20.46       17.39
-VSS   south  1,258.08    20.46       18.06
-VSS   south  2,096.80    20.46       15.55
+VDD   north  293.52      1,924.90    8.75
+VDD   north  880.56      1,924.90    9.03
+VDD   north  1,467.60    1,924.90    9.67
+VDD   south  419.36      10.46       15.61
+VDD   south  1,258.08    10.46       17.08
+VDD   south  2,096.80    10.46       14.93
+VSS   north  293.52      1,914.90    8.14
+VSS   north  880.56      1,914.90    9.49
+VSS   north  1,467.60    1,914.90    9.28
+VSS   south  419.36      20.46       16.45
+VSS   south  1,258.08    20.46       16.96
+VSS   south  2,096.80    20.46       14.73
 ====  =====  ==========  ==========  ============
 
-Each rail takes 78.3 mA in all. The currents come from the own static IR
-analysis of r42 by workload, in which each tap feeds the nearest node of
+Each rail takes 75.1 mA in all. The currents come from the own static IR
+analysis of r54 by workload, in which each tap feeds the nearest node of
 the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
 rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
 load, counted from the taps. The chip's grid must hold the taps within
-the rest of the chip's budget. The drops measured on r42 by the own IR
+the rest of the chip's budget. The drops measured on r54 by the own IR
 analysis are given below for each workload of section 8, with the drop
 that 1.25 times the power would give.
 
 ==========  ====  ===============  ================
 Workload    Net   Worst drop       At 1.25 times
 ==========  ====  ===============  ================
-Full load   VDD   0.38% (4.61 mV)  0.47%
-Full load   VSS   0.37% (4.43 mV)  0.46%
-Half width  VDD   0.21% (2.55 mV)  0.26%
-Half width  VSS   0.21% (2.47 mV)  0.26%
-Idle        VDD   0.08% (0.93 mV)  0.10%
-Idle        VSS   0.07% (0.89 mV)  0.09%
+Full load   VDD   0.38% (4.56 mV)  0.48%
+Full load   VSS   0.37% (4.44 mV)  0.46%
+Half width  VDD   0.23% (2.71 mV)  0.28%
+Half width  VSS   0.20% (2.40 mV)  0.25%
+Idle        VDD   0.09% (1.09 mV)  0.11%
+Idle        VSS   0.06% (0.76 mV)  0.08%
 ==========  ====  ===============  ================
 
-The sign-off's own IR check on r42, over its window of the full load,
-found 0.37% (4.48 mV) on ``VDD`` and 0.36% (4.31 mV) on ``VSS``.
+The sign-off's own IR check on r54, over its window of the full load,
+found 0.37% (4.45 mV) on ``VDD`` and 0.36% (4.31 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload of r42.
+with its parasitics, is given below for each workload of r54.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    93.895      82.762      11.134
-Half width (the same frame, region of       50.215      48.055      2.161
+Full load (dense-dent frame, both lanes)    90.054      78.921      11.134
+Half width (the same frame, region of       48.244      46.084      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      8.535       8.531       0.004
+Idle (configuration written, no frame)      7.999       7.995       0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r42. The SRAM
+These figures come from the own power-ratio script on r54. The SRAM
 figures rest on the kit's Liberty views of the macros and are estimates.
-The standard-cell power of the idle run is 10.3% of the full load's and
-that of the half-width run 58.1%. In every run each SRAM was enabled only
-with an access, and 8,526 of the 8,616 flip-flops (99.0%) stand behind
-clock gates. The sign-off's power check on r42 gives 91.50 mW for the full
-load over its own window, of which 10.79 mW is in the SRAMs and 41.28 mW
+The standard-cell power of the idle run is 10.1% of the full load's and
+that of the half-width run 58.4%. In every run each SRAM was enabled only
+with an access, and 8,552 of the 8,642 flip-flops (99.0%) stand behind
+clock gates. The sign-off's power check on r54 gives 87.92 mW for the full
+load over its own window, of which 10.80 mW is in the SRAMs and 37.79 mW
 in the clock network. Leakage is 0.02 mW.
 
 9 Open items
 ============
 
-Two targets of the specification that the sign-off command does not judge
-are missed on the project's own checks of r42, and its RTL has one
-functional fault found after it, so the block passes sign-off but does not
-meet every target of the specification. The clock insertion delay is a row
-of the project's own in ``signoff/pending``. The line time at the
-run-density bound and the fault are mended in the RTL after r42, so they
-have no row there. Run r52 laid that RTL out and passed the sign-off
-command, with the insertion delay at 3.670 ns, but it is not a release,
-and every figure of this document is r42's.
+The sign-off command passes r54, and the project's own checks of r54 find
+every target of the specification met but one, the clock insertion delay.
+That delay is the one row of the project's own in ``signoff/pending``.
+The two faults of release 1.1, the line time at the run-density bound and
+the labeler's stop on a flag row of 1,023 runs, are mended in the RTL of
+release 1.2 (*Marabou-DCC Design Review*, rows 38 and 39).
 
-The open items are listed below.
+The items of release 1.1 and their state at r54 are listed below.
 
 ==================================  =========================================  ==========================================
-Item                                State at r42                               Effect on the chip
+Item                                State at r54                               Effect on the chip
 ==================================  =========================================  ==========================================
-Clock insertion delay               Over the limit of 3.0 ns at the slow       The chip balances its registers at the
-                                    corner (section 3.1). The latest           ports to the means of section 3.1, from
-                                    register stands behind a clock leaf        which the port budgets count.
-                                    buffer of the first ECO round
-                                    (``eco_clkbuf_530378``), which adds
-                                    0.20 ns.
-Line time at the run-density        1,139 cycles a line against 1,024 on a     On such frames r42 paces lines slower
-bound                               checkerboard of 128 one-pixel runs, and    than 1,024 cycles through
-                                    1,152 on 127 runs beside 128 previous      ``slope_ready``.
-                                    runs that none of them touches, on the
-                                    RTL of r42. The RTL after r42 keeps
-                                    1,024 cycles on both in the testbench's
-                                    paced run, and has no layout run yet.
-Labeler stops on a row of 1,023     A frame stops when a row holds 1,023       A frame with a flag row of 1,023 runs
-runs                                runs (every other pixel of the row         (a full-width checkerboard) stops the
-                                    flagged): the walk's fetch pointer         slope stream for good. Release 1.1 must
-                                    wraps and the walk never ends. Found       not be given such frames. The RTL after
-                                    after r42; fixed in the RTL after r42      r42 takes them, and has no layout run
-                                    (*Marabou-DCC Design Review*, row 39).     yet.
+Clock insertion delay               Open. 3.670 ns at the slow corner          The chip balances its registers at the
+                                    against the limit of 3.0 ns (section       ports to the means of section 3.1, from
+                                    3.1). Release 1.1 (r42) read 3.601 ns.     which the port budgets count.
+                                    The latest register stands behind a
+                                    buffer that the second ECO round put on
+                                    the output of a clock gate for its slew
+                                    (``eco2_drvbuf_132198``), which adds
+                                    0.37 ns.
+Line time at the run-density        Mended. The sign-off bench's paced run     On such frames the block keeps 1,024
+bound                               contains both patterns of release 1.1, a   cycles a line, as on any other frame
+                                    checkerboard of 128 one-pixel runs and     within the bound.
+                                    127 runs beside 128 previous runs that
+                                    none of them touches. On the RTL of r54
+                                    it timed 121 lines, the longest at
+                                    1,024 cycles, where r42's RTL took
+                                    1,139 and 1,152.
+Labeler stops on a row of 1,023     Mended. The run counts and the walk's      Release 1.2 can be given frames with a
+runs                                fetch pointer are 11 bits wide. The        flag row of 1,023 runs. Release 1.1
+                                    bench's labels run, with rows of 1,023     must still not be given them.
+                                    one-pixel runs and a full-width
+                                    checkerboard, passed on the RTL and the
+                                    final netlist of r54.
 ==================================  =========================================  ==========================================
 
 Release 1.0 (run r31) ended its sign-off open on slack, clock-pin slew and
-the electrical limits. These checks pass on r42, as listed below.
+the electrical limits. These checks pass on r54, as listed below.
 
 ==================================  ==============================  ==============================
-Check                               r42                             r31, release 1.0
+Check                               r54                             r31, release 1.0
 ==================================  ==============================  ==============================
-Setup at slow                       +0.014 ns                       -0.855 ns, 52 endpoints
-Hold at fast                        +0.006 ns                       -0.092 ns, 5 endpoints
-Clock-pin slew at typical           140 ps, no pin over 150 ps      158 ps, 4 pins over 150 ps
+Setup at slow                       +0.052 ns                       -0.855 ns, 52 endpoints
+Hold at fast                        +0.019 ns                       -0.092 ns, 5 endpoints
+Clock-pin slew at typical           134.5 ps, no pin over 150 ps    158 ps, 4 pins over 150 ps
 Slew, capacitance, fanout at slow   no pin over                     403, 12 and 16 pins over
 Antenna, DRC, LVS                   clean                           clean
 ==================================  ==============================  ==============================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, and the sign-off's
-crossing check passed on r31 and r42.
+crossing check passed on r31, r42 and r54.
 
-The layout of r42 ends in two ECO rounds on the routed database. The first
+The layout of r54 ends in two ECO rounds on the routed database. The first
 judges the nets that it changes on placement estimates, and the second
-works on sign-off's parasitics of the first round's database. Before them,
-on sign-off's parasitics of the base database, setup was missed by
-0.132 ns on 2 endpoints and hold by 0.112 ns on 24. These figures are the
-ECO stage's own reading in r39, whose base database has the same bits as
-r42's.
+works on sign-off's parasitics of the first round's database. Before the
+first round, on sign-off's parasitics of the base database, setup was
+missed by 0.364 ns on 6 endpoints and hold by 0.116 ns on 30. Before the
+second, setup was met and hold was missed by 0.008 ns on 1 endpoint. These
+figures are each round's own reading in r54.
