@@ -7,6 +7,86 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
+# A clock gate has one size (sg13g2_slgcp_1), and the tree builder leaves
+# it where placement put it. Where the gate drives one clock load, a
+# subtree root or an SRAM's clock pin, the builder can put that load far
+# from the gate: on r52's tree the feature unit's two capture gates each
+# drove 252 um to their roots, and their registers, with the gate's 1.2 ns
+# into that wire, were the latest of the tree at sign-off (4.37 ns before
+# the ECO rounds, 3.67 ns after a second-round buffer at the gate). Each
+# such gate and its load are put side by side: the gate moves beside an
+# SRAM pin or beside a root that stands nearer the tree buffer driving the
+# gate, and otherwise the root moves beside the gate, so that the tree
+# buffer or the root, both sg13g2_buf_16, drives the long wire. The
+# legalizer places them with the tree's other buffers after the design
+# repair below, and the gates' enables are repaired with the rest.
+proc pin_centre {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc gates_beside_loads {min_um} {
+    set block [ord::get_db_block]
+    set to_dbu [$block getDbUnitsPerMicron]
+    set gates 0
+    set roots 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        set input [$inst findITerm CLK]
+        if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        set drivers {}
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength $drivers] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set load_inst [$load getInst]
+        lassign [pin_centre $output] gate_x gate_y
+        lassign [pin_centre $load] load_x load_y
+        lassign [pin_centre [lindex $drivers 0]] driver_x driver_y
+        set apart [expr {abs($gate_x - $load_x) + abs($gate_y - $load_y)}]
+        if {$apart <= $min_um * $to_dbu} {
+            continue
+        }
+        set root [string match clkbuf_* [$load_inst getName]]
+        if {!$root && ![[$load_inst getMaster] isBlock]} {
+            continue
+        }
+        set load_from_driver [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        set gate_from_driver [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+        if {!$root} {
+            $inst setLocation $load_x $load_y
+            incr gates
+        } elseif {$load_from_driver <= $gate_from_driver} {
+            $inst setLocation {*}[$load_inst getLocation]
+            incr gates
+        } else {
+            $load_inst setLocation {*}[$inst getLocation]
+            incr roots
+        }
+        utl::info FLW 941 [format "%s and %s were %.0f um apart" [$inst getName] [$load_inst getName] \
+                               [expr {$apart / double($to_dbu)}]]
+    }
+    utl::info FLW 942 "Clock gates moved to their loads: $gates; roots moved to their gates: $roots"
+}
+gates_beside_loads 20
+
 # The tree builder puts no buffer on a branch point closer than
 # -distance_between_buffers, so the root buffer of a small gated subtree
 # drives all its level-5 buffers at once: 16 on nine lane gates and three
