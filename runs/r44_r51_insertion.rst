@@ -259,19 +259,74 @@ the own checks and the views were not run, so the second round's timing
 after its route was not read on sign-off's parasitics. r47e's second
 round has no insertion figure.
 
-7 What follows
+7 r55: clock gates beside their loads
+=====================================
+
+r52's latest registers were ``u_feature3``'s 32 capture registers of its
+A port (3.670 ns on sign-off's slow parasitics of the second ECO round).
+On r52's tree database their clock gate, ``u_a_capture_gate``, stood
+252 um from the root of its own subtree, and the B port's capture gate
+252 um from its root the other way; each gate's ``sg13g2_slgcp_1``, the
+only size there is, drove that wire. On sign-off's parasitics of r52's
+base database the A gate took 1.19 ns (2.104 to 3.297 ns) and its
+registers read 4.37 ns; the second ECO round's buffer beside the gate
+(``eco2_drvbuf_132198``, ``sg13g2_buf_4``) brought them to 3.67 ns. By
+the lines that r55's tree stage prints for the same placement (FLW-0941),
+no other gate stood more than 46 um from the root it drives, and the SRAM
+clock gates stood up to 117 um from their macros' clock pins.
+
+b9aaf5b (branch ``gate-moves``) puts, at the tree stage, each clock gate
+that drives a single clock load more than 20 um away beside it: the gate
+moves to an SRAM pin, or to a root that stands nearer the tree buffer
+driving the gate; otherwise the root moves to the gate. r55 built the
+tree stage of b9aaf5b and its global route on r52's placement (r52's
+build folder up to placement, its stage stamps unchanged), with
+``NUM_CORES=4``. The tree stage moved 23 gates and 8 roots, among them
+both capture gates. Scratch global routes of r52's and r55's global-route
+databases, as the flow routes them, gave the latencies below at slow on
+the global route's estimate.
+
+==============================  ===============  ===============
+Figure, global-route estimate   r52              r55
+==============================  ===============  ===============
+Latest register                 4.023 ns         3.210 ns
+99th percentile                 3.035 ns         3.055 ns
+Median register                 2.757 ns         2.756 ns
+Earliest register               2.422 ns         2.404 ns
+``u_feature3`` A capture        4.023 ns         3.130 ns
+Global-route repair, end        +0.008 ns        +0.071 ns
+Overflow                        0                0
+==============================  ===============  ===============
+
+The capture registers' tail is gone; the latest registers are now the
+feature unit's entry records, behind ``delaybuf_0_pix_clk`` and a gated
+subtree of four levels (``entry1_record_q[48]``, 3.210 ns), then the
+history records (3.157 ns). The A capture path still holds the three
+delay buffers (0.41 ns) that the tree builder put ahead of the gate to
+balance it before it was moved.
+
+r55 was then routed and finished in the same build folder (detailed
+route to 0 violations), and its base database was read with the own
+script on sign-off's slow parasitics, as the first ECO round reads them.
+The latest register is ``entry1_record_q`` at 3.172 ns, against 4.371 ns
+for r52's base database and 3.122 ns for r47's. The A capture registers
+read 3.058 ns. R55_ECO
+
+8 What follows
 ==============
 
 The tail comes from routing, after the tree builder has balanced on
-estimates, and most of it from the clock wire's layers. The clock-layers
-change is on the head of the repository. It leaves the winner records'
-subtree 0.12 ns over the target on the routed base database, and the ECO
-rounds' clock leaf buffers in series added 0.22 ns in r42. Splitting such
-leaf nets by a copy of their driver gained nothing over the series
-buffers in r53 (section 6), since the copy loads and reroutes the net
-above it, and taking delay buffers out at the global route loaded the
-buffers above them in the same way (r51, section 5). On r47's tree
-database the winner records' 128 registers lie over about 620 by 530 um,
-with leaf nets of up to 440 um for four loads, so their subtree is the
-latest after routing whatever is done to the tree above it. Keeping each
-gated group's registers together in placement is the next step.
+estimates, and most of it from the clock wire's layers, which the
+clock-layers change moved up. r52's outlier, a clock gate driving its
+far root, is taken out at the tree stage by b9aaf5b (section 7). On
+r55's base database the latest registers are then the feature unit's
+entry and history records, 0.17 ns over the target, each behind a gated
+subtree of four levels of ``sg13g2_buf_16`` for about 128 registers, and
+the entry gates also behind ``delaybuf_0_pix_clk``. The ECO rounds' clock
+leaf buffers in series added 0.22 ns in r42 (section 4), and splitting
+such leaf nets by a copy of their driver gained nothing (r53, section 6).
+Taking delay buffers out loads the buffers above them (r51, section 5),
+but the three delay buffers that stay ahead of the moved A capture gate
+were placed for a branch that the move made 0.9 ns shorter, so they are
+the first to try. Shallower gated subtrees for the entry and history
+records are the next step at the tree stage.
