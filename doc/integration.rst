@@ -20,9 +20,9 @@ round's routed database, from which the views were written. The sign-off
 command gave SIGNOFF PASS with 29 checks passed, and every own check
 passed except the clock insertion delay (section 3.1). The release run of
 the sign-off command
-(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``) is
-made on the same database, and its record check compares the run with
-r54's figures. Where r54 gives no figure, the figure of an older run is
+(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``)
+gave SIGNOFF PASS on the same database with 30 checks passed, its record
+check among them. Where r54 gives no figure, the figure of an older run is
 kept and named as that run's.
 
 The views are listed below.

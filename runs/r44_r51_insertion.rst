@@ -310,7 +310,28 @@ route to 0 violations), and its base database was read with the own
 script on sign-off's slow parasitics, as the first ECO round reads them.
 The latest register is ``entry1_record_q`` at 3.172 ns, against 4.371 ns
 for r52's base database and 3.122 ns for r47's. The A capture registers
-read 3.058 ns. R55_ECO
+read 3.058 ns. The two ECO rounds of the head then ran on it. The first round
+met setup and hold on its estimates after 631 nets, with 9 clock leaf
+buffers and 60 SRAM pin buffers; the second read sign-off's parasitics of
+the first round's database (setup -0.034 ns on 1 endpoint, hold met, 2
+clock pins at 153 ps), touched 14 nets and buffered no driver, so no
+clock gate's output got a buffer in series. The own script on sign-off's
+slow parasitics of the second round's database gave the lines below.
+
+::
+
+  clock_insertion: max 3.374 ns at u_feature_accumulator.entry1_record_q[48]$_DFF_P_/CLK
+  clock_insertion: min 2.136 ns at u_run_labeler.fetch1_two_q$_DFFE_PN0N_/CLK
+  clock_insertion:       1.803  rise   sg13g2_buf_16           delaybuf_0_pix_clk/A
+  clock_insertion:       1.981  rise   sg13g2_buf_16           delaybuf_0_pix_clk/X
+  clock_insertion:       2.203  rise   sg13g2_slgcp_1          u_feature_accumulator.u_entry1_gate.u_cell/GCLK
+  clock_insertion:       3.079  rise   sg13g2_buf_16           clkbuf_5_30__f_u_feature_accumulator.entry1_clk/X
+  clock_insertion: without derates max 3.213 ns, min 2.249 ns
+
+The insertion delay is 0.30 ns lower than release 1.2's 3.670 ns and
+still 0.37 ns over the target. The last leaf net of the entry subtree
+takes 0.30 ns to the register. The sign-off command, the other own checks
+and the views were not run on r55.
 
 8 What follows
 ==============
