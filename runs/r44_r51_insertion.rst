@@ -331,7 +331,8 @@ slow parasitics of the second round's database gave the lines below.
 The insertion delay is 0.30 ns lower than release 1.2's 3.670 ns and
 still 0.37 ns over the target. The last leaf net of the entry subtree
 takes 0.30 ns to the register. The sign-off command, the other own checks
-and the views were not run on r55.
+and the views were not run on r55. The layout picture of r55's second-round
+database is ``r55_routed.png`` (made by ``scripts/layout_png.py``).
 
 8 What follows
 ==============
