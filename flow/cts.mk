@@ -5,8 +5,14 @@
 # The library's fanout limit of 8 binds the tree too, so the clusters hold
 # 8 sinks. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they
 # are flags here. Cloned gates and trunk buffers 400 um apart (r15 to r22)
-# left more overflow in global routing than r13's tree (r22, r23), so the
-# tree is r13's, with trunk buffers 200 um apart. No net gets the wide rule:
+# left more overflow in global routing than r13's tree (r22, r23), and the
+# tree was r13's, with buffers 200 um apart, until r56. Each sg13g2_buf_16
+# on a branch takes about 0.13 ns, while 200 um more of Metal4 and Metal5
+# takes a few picoseconds: on r55's placement, in scratch global routes of
+# the tree stage's database, buffers 400 um apart put the median register at
+# 2.375 ns against 2.768 and the 99th percentile at 2.612 against 2.991 ns,
+# with 154 delay buffers against 181 (r56's trials). r56 routes with them
+# to see the overflow again. No net gets the wide rule:
 # where overflow stays, the router takes the rule off one root at a time and
 # starts its iterations again for each (r24).
 #
@@ -23,7 +29,7 @@
 # latest register's latency from 4.82 to 3.40 ns and the tree stage's
 # worst setup slack from -0.73 to +0.15 ns (r37a, placement estimate).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -sink_clustering_size 8 -distance_between_buffers 200 \
+                  -sink_clustering_size 8 -distance_between_buffers 400 \
                   -apply_ndr none -no_obstruction_aware
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again on the tree.

@@ -186,6 +186,246 @@ proc clone_tree_roots {limit} {
     }
 }
 clone_tree_roots 8
+
+# The clock port's driver (the SDC's sg13g2_buf_4) drove the whole wire
+# from the pin at the south edge to the tree's root at the die's centre,
+# 1.1 mm and 0.23 pF: on r55's tree at the global route that wire and the
+# root read 0.61 ns, the same for every register. A sg13g2_buf_16 at the
+# pin takes the wire, so that the port's driver sees one input.
+proc buffer_clock_port {name min_um} {
+    set block [ord::get_db_block]
+    set to_dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set far 0
+    foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far <= $min_um * $to_dbu} {
+        utl::info FLW 943 [format "Clock port %s: loads within %.0f um, no buffer" $name [expr {$far / double($to_dbu)}]]
+        return
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 20 * $to_dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 10 * $to_dbu)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_port_$name"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tree_net [odb::dbNet_create $block "${name}_port"]
+    $tree_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $tree_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tree_net
+    utl::info FLW 943 [format "Clock port %s: buffer at the pin, loads up to %.0f um away" $name [expr {$far / double($to_dbu)}]]
+}
+buffer_clock_port pix_clk 200
+buffer_clock_port apb_pclk 200
+
+# The latencies below are read on a global route of the tree stage's
+# database, which the route stage does again: on r55's tree the placement
+# estimate read the latest register 0.45 ns early and named another one
+# (2.727 ns at u_run_labeler.cur_count_q against 3.172 ns at
+# u_feature3.rd_data on the global route), while r55's global route read
+# 3.210 ns and its routed base 3.172 ns. The route's guides are dropped
+# afterwards, and the repairs work on the placement estimate as before.
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+
+proc clock_sinks {} {
+    set sinks [all_registers -clock pix_clk -clock_pins -edge_triggered]
+    foreach macro [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[llength [get_property $pin clocks]]} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc late_ns {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc tree_output {inst} {
+    foreach name {X GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The gate or port a tree buffer's clock comes from, past other tree buffers
+proc tree_source {inst} {
+    while {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst $driver
+    }
+    return [$inst getName]
+}
+
+# The tree builder leaves some registers far from the buffer that drives
+# them: on r55's tree 536 clock pins stood over 150 um from their driver,
+# the farthest 816 um, and the first ECO round then gave such leaves a copy
+# of their driver beside the far pins, in series (r55's latest register,
+# entry1_record_q[48], 0.30 ns on the leaf's last wire and 0.2 ns later
+# after the ECO rounds than on the routed base). Each far pin among the
+# latest tenth moves to the nearest buffer of the same gated subtree whose
+# output is no later than its own driver's and no more than 0.5 ns earlier,
+# within the fanout limit.
+proc reassign_far_sinks {min_um limit} {
+    set block [ord::get_db_block]
+    set to_dbu [$block getDbUnitsPerMicron]
+    set lates [lsort -real [lmap pin [clock_sinks] {get_property $pin arrival_max_rise}]]
+    set floor [lindex $lates [expr {[llength $lates] * 9 / 10}]]
+    set buffers [dict create]
+    set far {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend buffers [tree_source $inst] $inst
+        lassign [pin_centre $output] x y
+        foreach iterm [[$output getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$iterm eq $output || [string match clkbuf_* [$load getName]] || [string match delaybuf_* [$load getName]]
+                || [string match sg13g2_slgcp_* [[$load getMaster] getName]]} {
+                continue
+            }
+            lassign [pin_centre $iterm] sink_x sink_y
+            set apart [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$apart > $min_um * $to_dbu && [late_ns $iterm] >= $floor} {
+                lappend far [list $apart $iterm $inst]
+            }
+        }
+    }
+    set moved 0
+    foreach row [lsort -integer -decreasing -index 0 $far] {
+        lassign $row apart iterm inst
+        set own [late_ns [$inst findITerm X]]
+        lassign [pin_centre $iterm] sink_x sink_y
+        set best ""
+        set best_apart [expr {$apart - $min_um * $to_dbu / 2}]
+        foreach other [dict get $buffers [tree_source $inst]] {
+            set output [$other findITerm X]
+            if {$other eq $inst || [llength [[$output getNet] getITerms]] > $limit} {
+                continue
+            }
+            lassign [pin_centre $output] x y
+            set other_apart [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            set other_late [late_ns $output]
+            if {$other_apart < $best_apart && $other_late <= $own + 0.02 && $other_late >= $own - 0.5} {
+                set best $other
+                set best_apart $other_apart
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect [[$best findITerm X] getNet]
+            incr moved
+        }
+    }
+    utl::info FLW 944 [format "Far clock pins among the latest tenth (from %.3f ns): %d, moved to a nearer buffer: %d" \
+                           $floor [llength $far] $moved]
+}
+global_route -start_incremental
+reassign_far_sinks 150 8
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+# The tree builder balances the gated subtrees against the rest with delay
+# buffers, on its own delay model; on r55's tree two of them (delaybuf_157
+# and delaybuf_65) stood on the trunk to the feature unit, whose registers
+# were the latest of the whole tree on the global route. A delay buffer on
+# the latest register's path only makes the tree later, so while the
+# latest register has one, the one nearest the register is taken out, its
+# loads going to its driver. Hold is repaired below.
+proc delay_buffers_on_path {pin} {
+    set found {}
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            return $found
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match delaybuf_* [get_full_name $cell]]} {
+            lappend found [get_full_name $cell]
+        }
+        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A || lib_pin_name == CLK"]
+        if {[llength $pin] != 1} {
+            return $found
+        }
+    }
+}
+
+proc prune_delay_buffers {most} {
+    set block [ord::get_db_block]
+    set sinks [clock_sinks]
+    set taken {}
+    while {[llength $taken] < $most} {
+        set latest ""
+        set latest_ns -1e30
+        foreach pin $sinks {
+            set late [get_property $pin arrival_max_rise]
+            if {$late > $latest_ns} {
+                set latest $pin
+                set latest_ns $late
+            }
+        }
+        set on_path [delay_buffers_on_path $latest]
+        utl::info FLW 945 [format "Latest clock pin %s at %.3f ns, delay buffers on its path: %d" \
+                               [get_full_name $latest] $latest_ns [llength $on_path]]
+        if {![llength $on_path]} {
+            break
+        }
+        set inst [$block findInst [lindex $on_path 0]]
+        global_route -start_incremental
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        lappend taken [lindex $on_path 0]
+    }
+    utl::info FLW 946 "Delay buffers taken off the latest path: [llength $taken] ([join $taken {, }])"
+}
+prune_delay_buffers 40
+
+foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+}
+
+# Port budgets count from the mean arrival, which the port buffer and the
+# changes above moved.
+read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, on the tree as built
