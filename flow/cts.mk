@@ -11,8 +11,8 @@
 # takes a few picoseconds: on r55's placement, in scratch global routes of
 # the tree stage's database, buffers 400 um apart put the median register at
 # 2.375 ns against 2.768 and the 99th percentile at 2.612 against 2.991 ns,
-# with 154 delay buffers against 181 (r56's trials). r56 routes with them
-# to see the overflow again. No net gets the wide rule:
+# with 154 delay buffers against 181 (r56's trials), and r56 routed them
+# with no overflow at the global route. No net gets the wide rule:
 # where overflow stays, the router takes the rule off one root at a time and
 # starts its iterations again for each (r24).
 #

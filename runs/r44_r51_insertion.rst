@@ -352,3 +352,135 @@ but the three delay buffers that stay ahead of the moved A capture gate
 were placed for a branch that the move made 0.9 ns shorter, so they are
 the first to try. Shallower gated subtrees for the entry and history
 records are the next step at the tree stage.
+
+9 r56: a shallower tree, a port buffer and the latest paths read on a route
+===========================================================================
+
+r55's global route (section 7) read the latest register at 3.210 ns, the
+median at 2.756 ns and the 99th percentile at 3.055 ns: the whole tree,
+not only its tail, stood close to the target. Scratch global routes of
+r55's tree-stage database (``global_route`` as the flow runs it, without
+``pin_access``, then ``estimate_parasitics -global_routing`` and the
+latencies at slow) showed where the time goes on the latest paths:
+
+- the port's driver, the SDC's ``sg13g2_buf_4``, drove the 1.1 mm wire
+  from the pin on the south edge to the tree's root at the die's centre
+  (0.23 pF), and the root read 0.61 ns, the same for every register;
+- branch buffers stood 200 um apart, each ``sg13g2_buf_16`` taking
+  about 0.13 ns where 200 um of Metal4 and Metal5 wire takes a few
+  picoseconds, so that the path to the feature unit's entry records held
+  eight buffers from the root to the leaf, two of them delay buffers;
+- 536 clock pins stood over 150 um from the buffer driving them, the
+  farthest 816 um, and the first ECO round had put r55's latest register,
+  ``entry1_record_q[48]``, behind a leaf buffer in series for that reason.
+
+The placement estimate, which the tree stage's repairs read, named
+another latest register (``u_run_labeler.cur_count_q`` at 2.727 ns) and
+read it 0.45 ns early, so the changes below read the latencies on a global
+route of the tree stage's own database, which the route stage then does
+again.
+
+Changes of 19ec996 (tree stage, ``flow/cts.mk`` and ``flow/cts.tcl``):
+
+- branch buffers 400 um apart (``-distance_between_buffers 400``);
+- a ``sg13g2_buf_16`` at each clock port's pin (``clkbuf_port_pix_clk``
+  and ``clkbuf_port_apb_pclk``), which drives the wire to the root;
+- on a global route of the tree stage's database (10 congestion
+  iterations, congestion allowed, guides dropped afterwards), each clock
+  pin among the latest tenth that stands over 150 um from its driver
+  moves to the nearest buffer of the same gated subtree whose output is
+  no later than its driver's and no more than 0.5 ns earlier, within the
+  fanout limit; then, while the latest register's path holds a delay
+  buffer, the one nearest the register is taken out;
+- the SDC is read again afterwards, so that the port budgets count from
+  the new mean arrival.
+
+The scratch global routes gave the figures below (r55's tree database,
+and the tree databases of the trials on r55's placement).
+
+==============================  ============  ============  =============  =============
+Figure, global-route estimate   r55 tree      400 um        19ec996        19ec996 and
+                                                                           median moves
+==============================  ============  ============  =============  =============
+Latest register                 3.172 ns      2.995 ns      2.720 ns       2.865 ns
+99th percentile                 2.991 ns      2.612 ns      2.475 ns       2.414 ns
+Median register                 2.768 ns      2.375 ns      2.257 ns       2.225 ns
+Earliest register               2.424 ns      2.098 ns      1.971 ns       1.866 ns
+Delay buffers on ``pix_clk``    181           154           154            154
+Setup at slow, no repair        -0.768 ns     -0.950 ns     -0.792 ns      -0.834 ns
+==============================  ============  ============  =============  =============
+
+The fourth column adds a move of every tree buffer that a clock gate does
+not drive to the median of its pins (471 buffers moved, branch
+``tree-median``). It lowered the bulk but not the latest register, so it
+was not taken. In each trial the latest registers are the line buffer's
+window and carry registers and the lanes' first-stage registers, each
+behind one level-4 buffer of its gated subtree that drives leaves 250 to
+420 um away: on 19ec996's tree ``clkbuf_4_8__f_u_line_buffer.u_window_gate.gclk``
+drives 0.28 pF of wire, and the input of its farthest leaf reads 0.91 ns
+of slew on the global route, against 0.07 ns at the driver. The tree
+stage's placement estimate does not see it.
+
+r56 then built 19ec996 on r55's placement (a copy of r55's build folder up
+to placement, whose stage stamps are unchanged, so not a clean clone),
+with ``NUM_CORES=10``: the tree stage, the global-route stage, the
+detailed route, the base variant's finish and both ECO rounds, in one
+``make eco2`` (12:48 to 15:19 UTC), then ``make clock-insertion``. Its
+tree database is bit for bit the one of the trial in the third column
+(SHA-1 e81f0b5b). The tree stage moved 57 of 122 far clock pins and took
+no delay buffer out, since the latest register's path on its global route
+(``u_line_buffer.window_middle_q[37]``, 2.881 ns before repair) held
+none. The global-route stage ended with no overflow, its repair at
+-0.091 ns on its own estimate (r55: +0.071 ns), with 322 hold buffers. The
+detailed route ended with no violation.
+
+The figures are given below, at slow.
+
+==================================================  ==============  ==============
+Figure                                              r55             r56
+==================================================  ==============  ==============
+Latest register, scratch global route of the stage  3.210 ns        2.729 ns
+Latest register, routed base, sign-off's RC         3.172 ns        2.498 ns
+Setup at slow, routed base, sign-off's RC           -0.077 ns, 2    -0.205 ns, 6
+Hold at fast, routed base, sign-off's RC            -0.108 ns, 16   -0.031 ns, 9
+Clock leaf buffers, first and second ECO round      9 and 1         4 and 1
+Setup at slow, start of the second round            -0.034 ns, 1    -0.160 ns, 3
+Latest register, second ECO round, sign-off's RC    3.374 ns        2.701 ns
+Earliest register, second ECO round                 2.136 ns        1.596 ns
+==================================================  ==============  ==============
+
+The own script on sign-off's slow parasitics of the second round's
+database gave the lines below.
+
+::
+
+  clock_insertion: max 2.701 ns at u_feature_accumulator.entry1_record_q[48]$_DFF_P_/CLK
+  clock_insertion: min 1.596 ns at u_run_labeler.cam_target_q[5]$_DFFE_PP_/CLK
+  clock_insertion:       0.170  rise   sg13g2_buf_16           clkbuf_port_pix_clk/X
+  clock_insertion:       0.396  rise   sg13g2_buf_16           clkbuf_0_pix_clk/X
+  clock_insertion:       1.216  rise   sg13g2_buf_16           clkbuf_leaf_21_pix_clk/X
+  clock_insertion:       1.558  rise   sg13g2_slgcp_1          u_feature_accumulator.u_entry1_gate.u_cell/GCLK
+  clock_insertion:       2.396  rise   sg13g2_buf_16           clkbuf_5_30__f_u_feature_accumulator.entry1_clk/X
+  clock_insertion:       2.701  rise   sg13g2_buf_8            eco_clkbuf_231504/X
+  clock_insertion: without derates max 2.573 ns, min 1.680 ns
+  clock_insertion: PASS max insertion 2.701 ns, at most 3.00 ns
+
+The insertion delay is within the specification's 3.0 ns with 0.30 ns to
+spare. The root now reads 0.40 ns against 0.51 ns, and the path from the
+root to the entry gate holds five buffers, one a delay buffer, against
+nine, three of them delay buffers. The latest register still stands behind a first-round clock leaf
+buffer in series (0.31 ns with its wire). The spread from the earliest
+to the latest register fell from 1.24 to 1.11 ns, with the earliest at
+1.596 ns against 2.136 ns. The layout picture of r56's second-round database is
+``r56_routed.png`` (made by ``scripts/layout_png.py``).
+
+10 What follows
+===============
+
+The latest register of r56 is 0.30 ns under the target, and sign-off's
+verdict on r56 is given in the runs table. A clean clone of the head
+through ``make signoff`` is the step that can close the item. Beyond
+it, the latest paths of r56 end in a first-round clock leaf buffer in
+series and, on the global route, in the line buffer's window and carry
+subtrees, whose level-4 buffers drive leaves up to 420 um away on wires
+that the tree stage's placement estimate reads as fast.
