@@ -131,7 +131,7 @@ FINAL           := $(ECO2_RESULTS)
 ECO2_SETTINGS   := ECO_NET_LIMIT=300 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer \
                    ECO_HOLD_MARGIN=0.02 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 \
                    ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8 \
-                   ECO_ANTENNA_BUFFER=sg13g2_buf_8
+                   ECO_ANTENNA_BUFFER=sg13g2_buf_8 ECO_MACRO_CAP=0.062
 
 $(STAMPS)/eco2.sha256: $(STAMPS)/eco.sha256 FORCE
 	@$(STAMP) $@ --files $< flow/eco_final.tcl $(ECO_FILES) --values "$(ECO2_SETTINGS)"

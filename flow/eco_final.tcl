@@ -133,7 +133,18 @@ report_eco "clock leaves"
 # where a stronger driver would leave it, and the pins would then be judged
 # on an estimate of the resized net (a first trial of this round sized the
 # drivers first and buffered no SRAM pin).
+# An SRAM output within a margin of its limit gets its buffer too. On
+# r56's second-round database sign-off read u_row0_hi's A_DOUT[53] at
+# 64.37 fF against 64, a pin that this round had read under the limit on
+# the first round's parasitics and that the round's own routing then moved
+# by a few tenths of a femtofarad. Every SRAM output's Liberty limit is
+# 64 fF, so for the SRAM pins the design's limit is set to ECO_MACRO_CAP
+# (62 fF), under theirs; buffer_macro_pins takes only SRAM pins from the
+# report. The limit is then set far above any cell's own, so that the
+# cells' Liberty limits bind again, and the round's SDC keeps that line.
+set_max_capacitance $::env(ECO_MACRO_CAP) [current_design]
 buffer_macro_pins
+set_max_capacitance 10.0 [current_design]
 report_eco "SRAM pins"
 
 lassign [size_up_drivers] sized buffered
