@@ -89,6 +89,37 @@ def build_bench(out, netlist, design, jobs):
     return binary
 
 
+# OpenSTA's read_vcd takes a word that starts with '#' as a time, also
+# where it is the code of a vector or real value ("r0 #'-"), and stops with
+# "Error: stoll". Verilator hands out such codes in order, so whether one
+# lands on a vector depends on the netlist: r56's workload run gave
+# "$var real 64 #'- time_b" and its power step stopped there. Every code
+# that starts with '#' gets the prefix '~~~~' in the declarations and the
+# value changes, after a check that no code of the file starts so already
+# (this design's codes are three characters long).
+HASH_CODES = [r"s/^(\s*\$var\s+\S+\s+\S+\s+)#/\1~~~~#/",
+              r"s/^([br]\S*\s+)#/\1~~~~#/",
+              r"s/^([01xzXZ])#/\1~~~~#/"]
+
+
+def hash_codes_renamed(vcd, log_path):
+    with open(vcd, errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["$enddefinitions"]:
+                break
+            if words[:1] == ["$var"] and len(words) > 3 and words[3].startswith("~~~~"):
+                fail(f"{vcd} has a code {words[3]} that the renamed codes could meet")
+        else:
+            fail(f"{vcd} has no $enddefinitions")
+    command = ["sed", "-i", "-E"]
+    for expression in HASH_CODES:
+        command += ["-e", expression]
+    code, _ = run(command + [vcd], log_path, SIM_TIMEOUT)
+    if code != 0:
+        fail(f"renaming the VCD codes of {vcd} failed, see {log_path}")
+
+
 def simulate(binary, name, plusargs, period_ns, out):
     vcd = os.path.join(out, f"{name}.vcd")
     log_path = os.path.join(out, f"{name}.log")
@@ -105,6 +136,7 @@ def simulate(binary, name, plusargs, period_ns, out):
         fail(f"{name} run wrote no {vcd}")
     if int(match.group(4)) <= 0:
         fail(f"{name} run has an empty power window")
+    hash_codes_renamed(vcd, os.path.join(out, f"{name}_codes.log"))
     window = {"from_ns": float(match.group(2)), "to_ns": float(match.group(3)),
               "cycles": int(match.group(4)), "blob_beats": int(match.group(5)),
               "sram": sram_accesses(name, text, log_path)}
