@@ -474,12 +474,28 @@ to the latest register fell from 1.24 to 1.11 ns, with the earliest at
 1.596 ns against 2.136 ns. The layout picture of r56's second-round database is
 ``r56_routed.png`` (made by ``scripts/layout_png.py``).
 
+The sign-off command then ran on r56's second-round database in full.
+Setup is +0.030 ns at slow and hold +0.044 ns at fast, the worst clock
+pin reads 128.9 ps at typical and the port-register skew 403 ps (limit
+500), and DRC and LVS are clean. It gave SIGNOFF FAIL on two checks:
+``u_line_buffer.u_row0_hi.u_macro/A_DOUT[53]`` at 64.37 fF against the
+SRAM's 64 fF, a pin that the second round had read under the limit on
+the first round's parasitics, and the record check, whose figures are
+release 1.2's. d5e0d30 then gave the second round a margin of 2 fF on
+SRAM outputs, and r57 ran that round (c7d91d1, the same change on
+19ec996) on a copy of r56's build folder: it buffered 7 SRAM pins where
+r56's round had buffered 5, the own script read the latest register at
+2.701 ns again, and a sign-off run limited to 16 groups (parasitics,
+electrical, slack, corners, clocks, constraints, exceptions, SDC,
+routing, antenna, placement, structure, equivalence, LVS, grid and IR)
+passed them all, with setup +0.026 ns at slow and hold +0.044 ns at fast.
+
 10 What follows
 ===============
 
-The latest register of r56 is 0.30 ns under the target, and sign-off's
-verdict on r56 is given in the runs table. A clean clone of the head
-through ``make signoff`` is the step that can close the item. Beyond
+The latest register of r56 is 0.30 ns under the target. A clean clone of
+the head through ``make signoff`` is the step that can close the item;
+r56 and r57 were built on copies of earlier build folders. Beyond
 it, the latest paths of r56 end in a first-round clock leaf buffer in
 series and, on the global route, in the line buffer's window and carry
 subtrees, whose level-4 buffers drive leaves up to 420 um away on wires
