@@ -155,4 +155,4 @@ r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record``. The layout picture of
 r03 is ``placed.png``, that of r13 ``routed.png``, and r13's full-load drop
-map ``r13_ir_full_load.png``. The routed base database of r47 is ``r47_routed.png``, and r52's second ECO round, which is also release 1.2's (r54), ``r52_routed.png``, r55's second ECO round ``r55_routed.png``, and r56's second ECO round ``r56_routed.png``.
+map ``r13_ir_full_load.png``. The routed base database of r47 is ``r47_routed.png``, and r52's second ECO round, which is also release 1.2's (r54), ``r52_routed.png``, r55's second ECO round ``r55_routed.png``, r56's second ECO round ``r56_routed.png``, and r57's ``r57_routed.png``.
