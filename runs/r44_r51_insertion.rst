@@ -500,3 +500,12 @@ it, the latest paths of r56 end in a first-round clock leaf buffer in
 series and, on the global route, in the line buffer's window and carry
 subtrees, whose level-4 buffers drive leaves up to 420 um away on wires
 that the tree stage's placement estimate reads as fast.
+
+11 Clean clone
+==============
+
+r58, a clean clone of 12b9047 built through both ECO rounds at the
+thread counts of r52, r56 and r57, gave r57's second-round database again
+(SHA-1 6de38ec0), and the own script read its latest register at
+2.701 ns. ``make signoff`` of that clone is release 1.3, and the item
+is closed (``r58_release.rst``).
