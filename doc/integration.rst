@@ -11,18 +11,19 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r54, which is release 1.2.
-Run r54 is one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a
-clean clone of 2d54ca1. It builds the layout up to the second ECO round's
-GDS and then runs the sign-off command with ``--record`` beside the
-project's own checks, followed by ``make views``, all on the second
-round's routed database, from which the views were written. The sign-off
-command gave SIGNOFF PASS with 29 checks passed, and every own check
-passed except the clock insertion delay (section 3.1). The release run of
-the sign-off command
+The figures of this document come from run r58, which is release 1.3.
+Run r58 is a clean clone of 12b9047 built through both ECO rounds by
+``make place``, ``make cts route``, ``make eco`` and ``make eco2``, and
+then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at d40b5c4, which
+differs from 12b9047 in the records only. ``make signoff`` runs the
+sign-off command with ``--record`` beside the project's own checks,
+followed by ``make views``, all on the second round's routed database,
+from which the views were written. The sign-off command gave SIGNOFF PASS
+with 29 checks passed, and every own check passed, the clock insertion
+delay among them (section 3.1). The release run of the sign-off command
 (``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``)
 gave SIGNOFF PASS on the same database with 30 checks passed, its record
-check among them. Where r54 gives no figure, the figure of an older run is
+check among them. Where r58 gives no figure, the figure of an older run is
 kept and named as that run's.
 
 The views are listed below.
@@ -51,8 +52,8 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so in the views of r54 the physical netlist
-differs from the other by 108,701 fill cells and 282 antenna diodes.
+tap, end or decap cells, so in the views of r58 the physical netlist
+differs from the other by 110,811 fill cells and 281 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -65,14 +66,15 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. It passed on r54, whose LEF
+the taps and the obstructions of section 7. It passed on r58, whose LEF
 holds 25 signal ports of 302 bits.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. The pins are those of the LEF of r54. Every signal pin
+lower left corner. The pins are those of the LEF of r58, at the places
+of release 1.2's (r54). Every signal pin
 touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The north edge
 has no pin.
@@ -140,24 +142,27 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    2.506         1.962                   3.189
-pix_clk   typ     1.610         1.289                   2.110
-pix_clk   fast    1.109         0.904                   1.494
-apb_pclk  slow    1.004         0.701                   0.902
-apb_pclk  typ     0.643         0.457                   0.595
-apb_pclk  fast    0.432         0.314                   0.414
+pix_clk   slow    1.999         1.595                   2.514
+pix_clk   typ     1.306         1.050                   1.721
+pix_clk   fast    0.909         0.728                   1.247
+apb_pclk  slow    1.001         0.831                   1.028
+apb_pclk  typ     0.648         0.538                   0.674
+apb_pclk  fast    0.446         0.368                   0.466
 ========  ======  ============  ======================  ======================
 
-The means are those of the r54 sign-off, and the register spans those of
-the r54 models. The specification limits the insertion delay to 3.0 ns
-at the slow corner. The project's own insertion check takes it at the
+The means are those of the r58 sign-off, and the register spans those of
+the r58 models. Release 1.2's means were 2.506 ns for ``pix_clk`` and
+1.004 ns for ``apb_pclk`` at slow, so a chip balanced to release 1.2
+must move its port registers' clocks about 0.5 ns earlier for
+``pix_clk``. The specification limits the insertion delay to 3.0 ns at
+the slow corner. The project's own insertion check takes it at the
 latest register, with the SDC's driver at the clock pin and its derates,
-and sign-off's slow parasitics, with their maximum RC. On r54 it reads
-3.670 ns at ``u_feature_accumulator.u_feature3.rd_data[22]`` (3.495 ns
-without derates). The limit is therefore not met (section 9).
-At the slow corner of the r54 sign-off, the registers at the ports stand
-within 0.306 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
-0.091 ns for ``apb_pclk`` (limit 0.6 ns).
+and sign-off's slow parasitics, with their maximum RC. On r58 it reads
+2.701 ns at ``u_feature_accumulator.entry1_record_q[48]`` (2.573 ns
+without derates), within the limit; release 1.2 read 3.670 ns.
+At the slow corner of the r58 sign-off, the registers at the ports stand
+within 0.403 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
+0.087 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
 ----------------
@@ -201,7 +206,7 @@ a driving cell into every arc and the top adds its own. With the SDC's
 drivers, the typical model's insertion delay read 0.13 ns longer and its
 clock-to-output 0.15 ns later. These two figures are r13's, because no
 later run gives such a comparison. A model holds no port delay, load or
-derate. In the models of r54, ``scan_in`` keeps the setup and hold arcs
+derate. In the models of r58, ``scan_in`` keeps the setup and hold arcs
 of the scan input of the first flip-flop of each chain, which the
 functional mode does not use. ``scan_out`` and ``scan_en`` have no arc,
 since the functional mode holds ``scan_en`` at 0.
@@ -225,16 +230,16 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 1.573             0.781         H = 0.871             0.288
-slope_ready  C = 3.445             3.921         C = 1.470             0.311
-blob_ready   S = 0.742             0.762         H = 0.547             0.612
-blob out     C = 3.820             2.696         C = 1.262             0.103
-APB in       S = 3.984             5.762         H = 0.220             0.262
-APB out      C = 1.951             9.803         C = 0.539             0.057
+slope in     S = 1.996             0.865         H = 0.772             0.187
+slope_ready  C = 3.240             3.619         C = 1.363             0.404
+blob_ready   S = 1.029             0.982         H = 0.443             0.516
+blob out     C = 3.784             2.225         C = 1.157             0.198
+APB in       S = 3.825             5.924         H = 0.269             0.227
+APB out      C = 1.951             9.800         C = 0.591             0.095
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r54 models (``marabou_dcc_summary.txt``), which
-also lists them port by port, and the margins use the r54 means of
+The arcs are those of the r58 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r58 means of
 section 3.1.
 
 4 Resets
@@ -295,13 +300,14 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 8,642 flip-flops of r54 are scan flip-flops in eight chains. The
+All 8,642 flip-flops of r58 are scan flip-flops in eight chains. The
 chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
 the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
 last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
 operation.
 
-The chains of r54 are listed below.
+The chains of r58 are listed below. They are release 1.2's (r54), flop
+for flop, since both releases share the placement.
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
@@ -319,7 +325,7 @@ Chain  Clock     Input        Output        Length
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,204 cycles, 48.2 us. The chains of r54 passed the own shift
+chain takes 1,204 cycles, 48.2 us. The chains of r58 passed the own shift
 simulation of the final netlist, which shifted each ``pix_clk`` chain for
 2,424 cycles.
 
@@ -328,7 +334,7 @@ simulation of the final netlist, which shifted each ``pix_clk`` chain for
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
 section 5.5) and is run through the ``MBIST`` register at 0x030. On the
-final netlist of r54 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+final netlist of r58 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
 the start write to the ``DONE`` read. A fault was injected into one macro
 of each of the four types, and each was reported in that macro's ``FAIL``
 bit alone. The run is followed by the memory initialization of 512
@@ -348,7 +354,7 @@ The chip runs it in this order:
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
 initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
-of r54 holds this order. The results are kept until the next start or a
+of r58 holds this order. The results are kept until the next start or a
 pixel reset.
 
 7 Floorplan and supply
@@ -379,136 +385,138 @@ follow-pins and Metal5 straps over the macros' supply pins
 edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
 and the LEF has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents on r54 at the full-load
+The taps are listed below with their currents on r58 at the full-load
 workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    8.75
-VDD   north  880.56      1,924.90    9.03
-VDD   north  1,467.60    1,924.90    9.67
-VDD   south  419.36      10.46       15.61
-VDD   south  1,258.08    10.46       17.08
-VDD   south  2,096.80    10.46       14.93
-VSS   north  293.52      1,914.90    8.14
-VSS   north  880.56      1,914.90    9.49
-VSS   north  1,467.60    1,914.90    9.28
-VSS   south  419.36      20.46       16.45
-VSS   south  1,258.08    20.46       16.96
-VSS   south  2,096.80    20.46       14.73
+VDD   north  293.52      1,924.90    8.45
+VDD   north  880.56      1,924.90    8.71
+VDD   north  1,467.60    1,924.90    9.29
+VDD   south  419.36      10.46       15.04
+VDD   south  1,258.08    10.46       16.28
+VDD   south  2,096.80    10.46       14.23
+VSS   north  293.52      1,914.90    7.87
+VSS   north  880.56      1,914.90    9.15
+VSS   north  1,467.60    1,914.90    8.92
+VSS   south  419.36      20.46       15.85
+VSS   south  1,258.08    20.46       16.19
+VSS   south  2,096.80    20.46       14.04
 ====  =====  ==========  ==========  ============
 
-Each rail takes 75.1 mA in all. The currents come from the own static IR
-analysis of r54 by workload, in which each tap feeds the nearest node of
+Each rail takes 72.0 mA in all. The currents come from the own static IR
+analysis of r58 by workload, in which each tap feeds the nearest node of
 the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
 rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
 load, counted from the taps. The chip's grid must hold the taps within
-the rest of the chip's budget. The drops measured on r54 by the own IR
+the rest of the chip's budget. The drops measured on r58 by the own IR
 analysis are given below for each workload of section 8, with the drop
 that 1.25 times the power would give.
 
 ==========  ====  ===============  ================
 Workload    Net   Worst drop       At 1.25 times
 ==========  ====  ===============  ================
-Full load   VDD   0.38% (4.56 mV)  0.48%
-Full load   VSS   0.37% (4.44 mV)  0.46%
-Half width  VDD   0.23% (2.71 mV)  0.28%
-Half width  VSS   0.20% (2.40 mV)  0.25%
-Idle        VDD   0.09% (1.09 mV)  0.11%
-Idle        VSS   0.06% (0.76 mV)  0.08%
+Full load   VDD   0.38% (4.61 mV)  0.47%
+Full load   VSS   0.36% (4.33 mV)  0.45%
+Half width  VDD   0.22% (2.64 mV)  0.28%
+Half width  VSS   0.20% (2.36 mV)  0.25%
+Idle        VDD   0.07% (0.80 mV)  0.09%
+Idle        VSS   0.06% (0.75 mV)  0.07%
 ==========  ====  ===============  ================
 
-The sign-off's own IR check on r54, over its window of the full load,
-found 0.37% (4.45 mV) on ``VDD`` and 0.36% (4.31 mV) on ``VSS``.
+The sign-off's own IR check on r58, over its window of the full load,
+found 0.37% (4.49 mV) on ``VDD`` and 0.35% (4.20 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload of r54.
+with its parasitics, is given below for each workload of r58.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    90.054      78.921      11.134
-Half width (the same frame, region of       48.244      46.084      2.161
+Full load (dense-dent frame, both lanes)    86.399      75.265      11.134
+Half width (the same frame, region of       45.905      43.744      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      7.999       7.995       0.004
+Idle (configuration written, no frame)      7.180       7.176       0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r54. The SRAM
+These figures come from the own power-ratio script on r58. The SRAM
 figures rest on the kit's Liberty views of the macros and are estimates.
-The standard-cell power of the idle run is 10.1% of the full load's and
-that of the half-width run 58.4%. In every run each SRAM was enabled only
+The standard-cell power of the idle run is 9.5% of the full load's and
+that of the half-width run 58.1%. In every run each SRAM was enabled only
 with an access, and 8,552 of the 8,642 flip-flops (99.0%) stand behind
-clock gates. The sign-off's power check on r54 gives 87.92 mW for the full
-load over its own window, of which 10.80 mW is in the SRAMs and 37.79 mW
-in the clock network. Leakage is 0.02 mW.
+clock gates. The sign-off's power check on r58 gives 84.31 mW for the full
+load over its own window, of which 10.80 mW is in the SRAMs and 34.37 mW
+in the clock network. Leakage is 0.02 mW. Release 1.2 (r54) read
+90.054 mW in the own script and 87.92 mW in the sign-off's check; the
+shallower tree of release 1.3 takes 3.42 mW less in the clock network.
 
 9 Open items
 ============
 
-The sign-off command passes r54, and the project's own checks of r54 find
-every target of the specification met but one, the clock insertion delay.
-That delay is the one row of the project's own in ``signoff/pending``.
-The two faults of release 1.1, the line time at the run-density bound and
-the labeler's stop on a flag row of 1,023 runs, are mended in the RTL of
-release 1.2 (*Marabou-DCC Design Review*, rows 38 and 39).
+The sign-off command passes r58, in its recording run and in its release
+run, and the project's own checks of r58 find every target of the
+specification met, the clock insertion delay among them (2.701 ns at
+slow against 3.0 ns). ``signoff/pending`` has no row. The one open item
+of release 1.2, that delay (3.670 ns), is mended by the tree stage of
+release 1.3: a buffer at the clock port's pin, branch buffers 400 um
+apart, each clock gate beside its single load, and the latest clock paths
+read on a global route of the tree stage's own database. For the chip,
+the change is the earlier mean arrival of section 3.1.
 
-The items of release 1.1 and their state at r54 are listed below.
+The items of release 1.1 and their state at r58 are listed below.
 
 ==================================  =========================================  ==========================================
-Item                                State at r54                               Effect on the chip
+Item                                State at r58                               Effect on the chip
 ==================================  =========================================  ==========================================
-Clock insertion delay               Open. 3.670 ns at the slow corner          The chip balances its registers at the
+Clock insertion delay               Mended. 2.701 ns at the slow corner        The chip balances its registers at the
                                     against the limit of 3.0 ns (section       ports to the means of section 3.1, from
-                                    3.1). Release 1.1 (r42) read 3.601 ns.     which the port budgets count.
-                                    The latest register stands behind a
-                                    buffer that the second ECO round put on
-                                    the output of a clock gate for its slew
-                                    (``eco2_drvbuf_132198``), which adds
-                                    0.37 ns.
+                                    3.1). Release 1.2 (r54) read 3.670 ns      which the port budgets count; the
+                                    and release 1.1 (r42) 3.601 ns.            ``pix_clk`` mean is 0.507 ns earlier
+                                                                               than release 1.2's at slow.
 Line time at the run-density        Mended. The sign-off bench's paced run     On such frames the block keeps 1,024
 bound                               contains both patterns of release 1.1, a   cycles a line, as on any other frame
                                     checkerboard of 128 one-pixel runs and     within the bound.
                                     127 runs beside 128 previous runs that
-                                    none of them touches. On the RTL of r54
+                                    none of them touches. On the RTL of r58
                                     it timed 121 lines, the longest at
                                     1,024 cycles, where r42's RTL took
                                     1,139 and 1,152.
-Labeler stops on a row of 1,023     Mended. The run counts and the walk's      Release 1.2 can be given frames with a
-runs                                fetch pointer are 11 bits wide. The        flag row of 1,023 runs. Release 1.1
-                                    bench's labels run, with rows of 1,023     must still not be given them.
-                                    one-pixel runs and a full-width
+Labeler stops on a row of 1,023     Mended. The run counts and the walk's      Release 1.3 can be given frames with a
+runs                                fetch pointer are 11 bits wide. The        flag row of 1,023 runs, as can release
+                                    bench's labels run, with rows of 1,023     1.2. Release 1.1 must still not be given
+                                    one-pixel runs and a full-width            them.
                                     checkerboard, passed on the RTL and the
-                                    final netlist of r54.
+                                    final netlist of r58.
 ==================================  =========================================  ==========================================
 
 Release 1.0 (run r31) ended its sign-off open on slack, clock-pin slew and
-the electrical limits. These checks pass on r54, as listed below.
+the electrical limits. These checks pass on r58, as listed below.
 
 ==================================  ==============================  ==============================
-Check                               r54                             r31, release 1.0
+Check                               r58                             r31, release 1.0
 ==================================  ==============================  ==============================
-Setup at slow                       +0.052 ns                       -0.855 ns, 52 endpoints
-Hold at fast                        +0.019 ns                       -0.092 ns, 5 endpoints
-Clock-pin slew at typical           134.5 ps, no pin over 150 ps    158 ps, 4 pins over 150 ps
+Setup at slow                       +0.026 ns                       -0.855 ns, 52 endpoints
+Hold at fast                        +0.044 ns                       -0.092 ns, 5 endpoints
+Clock-pin slew at typical           128.9 ps, no pin over 150 ps    158 ps, 4 pins over 150 ps
 Slew, capacitance, fanout at slow   no pin over                     403, 12 and 16 pins over
 Antenna, DRC, LVS                   clean                           clean
 ==================================  ==============================  ==============================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, and the sign-off's
-crossing check passed on r31, r42 and r54.
+crossing check passed on r31, r42, r54 and r58.
 
-The layout of r54 ends in two ECO rounds on the routed database. The first
+The layout of r58 ends in two ECO rounds on the routed database. The first
 judges the nets that it changes on placement estimates, and the second
 works on sign-off's parasitics of the first round's database. Before the
 first round, on sign-off's parasitics of the base database, setup was
-missed by 0.364 ns on 6 endpoints and hold by 0.116 ns on 30. Before the
-second, setup was met and hold was missed by 0.008 ns on 1 endpoint. These
-figures are each round's own reading in r54.
+missed by 0.205 ns on 6 endpoints and hold by 0.031 ns on 9. Before the
+second, setup was missed by 0.160 ns on 3 endpoints and hold was met.
+These figures are each round's own reading in r58.

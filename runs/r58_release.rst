@@ -26,8 +26,7 @@ checks and the views on the second round's database. The release run
 ran in the same clone, in a folder of its own, beside the recording run.
 
 The first 12 digits of the SHA-1 of each database, as the flow prints it,
-are given below with
-that of the earlier run of the same stage.
+are given below with those of the earlier run of the same stage.
 
 ==========================  ======================  ======================  ==============
 Database                    r58                     earlier run             Run
