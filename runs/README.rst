@@ -156,6 +156,7 @@ r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record``; the file now holds r57's, from
 a recording run of the full command on r57's second ECO round (SIGNOFF
-PASS, 29 checks passed; the record check had nothing to compare). The layout picture of
+PASS, 29 checks passed; the record check had nothing to compare), and
+r58's recording run wrote the same file byte for byte. The layout picture of
 r03 is ``placed.png``, that of r13 ``routed.png``, and r13's full-load drop
 map ``r13_ir_full_load.png``. The routed base database of r47 is ``r47_routed.png``, and r52's second ECO round, which is also release 1.2's (r54), ``r52_routed.png``, r55's second ECO round ``r55_routed.png``, r56's second ECO round ``r56_routed.png``, and r57's ``r57_routed.png``, which is also release 1.3's (r58).

@@ -166,8 +166,9 @@ Views agree                       all pass                    pass
 The insertion check read the latest register,
 ``u_feature_accumulator.entry1_record_q[48]``, at 2.701 ns (2.573 ns
 without derates) and the earliest at 1.596 ns, on the sign-off command's
-slow parasitics; the path passes the port's buffer, six tree buffers to
-its clock gate (``delaybuf_33_pix_clk`` among them, 0.12 ns), the gate,
+slow parasitics; the path passes the port's buffer, the root buffer and
+five more tree buffers to its clock gate (``delaybuf_33_pix_clk`` among
+them, 0.12 ns), the gate,
 three buffers of the gated subtree and a first-round ECO clock leaf
 buffer (``eco_clkbuf_231504``, 2.396 to 2.701 ns with its input wire).
 The scan shift moved 2,424 bits through each of the seven ``pix_clk``
