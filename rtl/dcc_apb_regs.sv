@@ -444,7 +444,7 @@ module dcc_apb_regs #(
 
   dcc_clock_gate u_hold_gate (
     .clk         (apb_pclk),
-    .enable      (hs_start || !apb_rst_n),
+    .enable      (hs_start),
     .test_enable (scan_en),
     .gclk        (hold_clk)
   );

@@ -66,21 +66,28 @@ module dcc_feature_accumulator (
   logic       stage2_pair_q;
   logic [1:0] stage2_type_q;
   logic [8:0] stage2_label_q;
+  logic [8:0] stage3_label_q;
+  logic       merge_first;
 
   assign ev_ready = ev_ready_q;
   assign accept   = ev_valid && ev_ready_q;
 
   // An ADD that names a loser right behind an update of its own label takes
   // the label's record from the write history and reads only the loser's,
-  // so it needs one cycle.
+  // so it needs one cycle. The update is a NEW or ADD in stage 2, or a
+  // two-cycle event of the label in its first cycle in stage 3, with stage 2
+  // empty: both write the label's record in the next cycle, the one before
+  // the ADD's own stage 3 cycle.
   assign named_loser   = (ev_type == EV_ADD) && (ev_other != 9'd0);
-  assign behind_update = stage2_valid_q && !stage2_type_q[1] && (stage2_label_q == ev_label);
+  assign behind_update = (stage2_valid_q && !stage2_type_q[1] && (stage2_label_q == ev_label))
+                      || (merge_first && (stage3_label_q == ev_label));
   assign accept_fast   = accept && named_loser && behind_update;
   assign accept_pair   = accept && ((ev_type == EV_MERGE) || named_loser) && !accept_fast;
   assign accept_close  = accept && (ev_type == EV_CLOSE);
 
-  // Closes in flight and queued records share two places. Any event may be a
-  // CLOSE, so every event waits while both are taken.
+  // Closes in flight and queued records share three places, and a record
+  // keeps its place until its second beat is loaded. Any event may be a
+  // CLOSE, so every event waits while all three are taken.
   always_comb begin
     close_count_next = close_count_q;
     if (accept_close && !record_pop) begin
@@ -100,7 +107,7 @@ module dcc_feature_accumulator (
       close_count_q <= 2'd0;
     end
     else begin
-      ev_ready_q    <= !accept_pair && (close_count_next != 2'd2);
+      ev_ready_q    <= !accept_pair && (close_count_next != 2'd3);
       close_count_q <= close_count_next;
     end
   end
@@ -156,7 +163,6 @@ module dcc_feature_accumulator (
   logic        stage3_pair_q;
   logic        stage3_fast_q;
   logic [1:0]  stage3_type_q;
-  logic [8:0]  stage3_label_q;
   logic [11:0] stage3_area_q;
   logic [10:0] stage3_row_q;
   logic [10:0] stage3_first_q;
@@ -168,7 +174,6 @@ module dcc_feature_accumulator (
   logic        stage3_add;
   logic        stage3_pair;
   logic        stage3_close;
-  logic        merge_first;
   logic        merge_second;
 
   assign stage3_new   = stage3_valid_q && (stage3_type_q == EV_NEW);
@@ -530,16 +535,15 @@ module dcc_feature_accumulator (
   // Blob queue
   // ---------------------------------------------------------------------------
 
+  // Three entries, written and read in turn. The head keeps its entry until
+  // its second beat is loaded.
   logic                   queue_push;
-  logic                   queue_write_q;
-  logic                   queue_read_q;
+  logic [1:0]             queue_write_q;
+  logic [1:0]             queue_read_q;
   logic [1:0]             queue_count_q;
-  logic [8:0]             entry0_label_q;
-  logic [RECORD_BITS-1:0] entry0_record_q;
-  logic [8:0]             entry1_label_q;
-  logic [RECORD_BITS-1:0] entry1_record_q;
-  logic                   entry0_clk;
-  logic                   entry1_clk;
+  logic [8:0]             entry_label_q  [3];
+  logic [RECORD_BITS-1:0] entry_record_q [3];
+  logic [2:0]             entry_clk;
   logic                   beat_free;
   logic                   beat_load;
   logic                   beat_second_q;
@@ -549,32 +553,27 @@ module dcc_feature_accumulator (
 
   assign queue_push = stage3_close;
 
-  dcc_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      ((queue_push && !queue_write_q) || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (entry0_clk)
-  );
+  for (genvar k = 0; k < 3; k++) begin : g_entry
+    dcc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((queue_push && (queue_write_q == 2'(k))) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[k])
+    );
 
-  always_ff @(posedge entry0_clk) begin
-    entry0_label_q  <= stage3_label_q;
-    entry0_record_q <= forward_record;
+    always_ff @(posedge entry_clk[k]) begin
+      entry_label_q[k]  <= stage3_label_q;
+      entry_record_q[k] <= forward_record;
+    end
   end
 
-  dcc_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      ((queue_push && queue_write_q) || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (entry1_clk)
-  );
-
-  always_ff @(posedge entry1_clk) begin
-    entry1_label_q  <= stage3_label_q;
-    entry1_record_q <= forward_record;
+  always_comb begin
+    case (queue_read_q)
+      2'd1:    begin head_label = entry_label_q[1]; head_record = entry_record_q[1]; end
+      2'd2:    begin head_label = entry_label_q[2]; head_record = entry_record_q[2]; end
+      default: begin head_label = entry_label_q[0]; head_record = entry_record_q[0]; end
+    endcase
   end
-
-  assign head_label  = queue_read_q ? entry1_label_q  : entry0_label_q;
-  assign head_record = queue_read_q ? entry1_record_q : entry0_record_q;
 
   // Beats
   assign beat_free  = !blob_valid || blob_ready;
@@ -585,17 +584,17 @@ module dcc_feature_accumulator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write_q <= 1'b0;
-      queue_read_q  <= 1'b0;
+      queue_write_q <= 2'd0;
+      queue_read_q  <= 2'd0;
       queue_count_q <= 2'd0;
       beat_second_q <= 1'b0;
     end
     else begin
       if (queue_push) begin
-        queue_write_q <= !queue_write_q;
+        queue_write_q <= (queue_write_q == 2'd2) ? 2'd0 : queue_write_q + 2'd1;
       end
       if (record_pop) begin
-        queue_read_q <= !queue_read_q;
+        queue_read_q <= (queue_read_q == 2'd2) ? 2'd0 : queue_read_q + 2'd1;
       end
       if (queue_push && !record_pop) begin
         queue_count_q <= queue_count_q + 2'd1;
@@ -663,7 +662,7 @@ module dcc_feature_accumulator (
     if (rst_n && reset_seen) begin
       assert (!(merge_first && stage2_valid_q))
         else $error("%m: event behind a MERGE reached stage 2 early");
-      assert (!(queue_push && (queue_count_q == 2'd2) && !record_pop))
+      assert (!(queue_push && (queue_count_q == 2'd3) && !record_pop))
         else $error("%m: blob queue overflow");
     end
   end
