@@ -541,9 +541,15 @@ module dcc_feature_accumulator (
   logic [1:0]             queue_write_q;
   logic [1:0]             queue_read_q;
   logic [1:0]             queue_count_q;
-  logic [8:0]             entry_label_q  [3];
-  logic [RECORD_BITS-1:0] entry_record_q [3];
-  logic [2:0]             entry_clk;
+  logic [8:0]             entry0_label_q;
+  logic [RECORD_BITS-1:0] entry0_record_q;
+  logic [8:0]             entry1_label_q;
+  logic [RECORD_BITS-1:0] entry1_record_q;
+  logic [8:0]             entry2_label_q;
+  logic [RECORD_BITS-1:0] entry2_record_q;
+  logic                   entry0_clk;
+  logic                   entry1_clk;
+  logic                   entry2_clk;
   logic                   beat_free;
   logic                   beat_load;
   logic                   beat_second_q;
@@ -553,25 +559,47 @@ module dcc_feature_accumulator (
 
   assign queue_push = stage3_close;
 
-  for (genvar k = 0; k < 3; k++) begin : g_entry
-    dcc_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      ((queue_push && (queue_write_q == 2'(k))) || !rst_n),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[k])
-    );
+  dcc_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      ((queue_push && (queue_write_q == 2'd0)) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (entry0_clk)
+  );
 
-    always_ff @(posedge entry_clk[k]) begin
-      entry_label_q[k]  <= stage3_label_q;
-      entry_record_q[k] <= forward_record;
-    end
+  always_ff @(posedge entry0_clk) begin
+    entry0_label_q  <= stage3_label_q;
+    entry0_record_q <= forward_record;
+  end
+
+  dcc_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      ((queue_push && (queue_write_q == 2'd1)) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (entry1_clk)
+  );
+
+  always_ff @(posedge entry1_clk) begin
+    entry1_label_q  <= stage3_label_q;
+    entry1_record_q <= forward_record;
+  end
+
+  dcc_clock_gate u_entry2_gate (
+    .clk         (clk),
+    .enable      ((queue_push && (queue_write_q == 2'd2)) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (entry2_clk)
+  );
+
+  always_ff @(posedge entry2_clk) begin
+    entry2_label_q  <= stage3_label_q;
+    entry2_record_q <= forward_record;
   end
 
   always_comb begin
     case (queue_read_q)
-      2'd1:    begin head_label = entry_label_q[1]; head_record = entry_record_q[1]; end
-      2'd2:    begin head_label = entry_label_q[2]; head_record = entry_record_q[2]; end
-      default: begin head_label = entry_label_q[0]; head_record = entry_record_q[0]; end
+      2'd1:    begin head_label = entry1_label_q; head_record = entry1_record_q; end
+      2'd2:    begin head_label = entry2_label_q; head_record = entry2_record_q; end
+      default: begin head_label = entry0_label_q; head_record = entry0_record_q; end
     endcase
   end
 
