@@ -47,6 +47,19 @@ module marabou_dcc_tb;
   // 1,600 cycles. The limit leaves room for the held start, not for a pass.
   localparam int  FLUSH_LIMIT      = 1750;
 
+  // A timed APB reset is driven with test_mode high, so that it enters the
+  // APB logic between clock edges, as a late reset tree would. Through the
+  // synchronizer it enters at an apb_pclk edge, and the pixel side then
+  // takes a request that rose before it at least 14 ns ahead of the next
+  // edge. The pin falls RESET_DELAY_NS behind the pix_clk edge that first
+  // samples the request, which must lie REQUEST_EARLY_NS to REQUEST_LATE_NS
+  // behind the apb_pclk edge at which the request rises.
+  localparam real REQUEST_EARLY_NS = 4.0;
+  localparam real REQUEST_LATE_NS  = 7.5;
+  localparam real RESET_DELAY_NS   = 0.5;
+  localparam int  TEST_MODE_EDGES  = 4;
+  localparam int  ALIGN_TRIES      = 16;
+
   localparam logic [3:0] OP_BEAT   = 4'd0;
   localparam logic [3:0] OP_WRITE  = 4'd1;
   localparam logic [3:0] OP_READ   = 4'd2;
@@ -57,6 +70,8 @@ module marabou_dcc_tb;
   localparam logic [3:0] OP_MARK   = 4'd7;
   localparam logic [3:0] OP_PIXPIN = 4'd8;
   localparam logic [3:0] OP_SLOW   = 4'd9;
+  localparam logic [3:0] OP_FLUSH  = 4'd10;
+  localparam logic [3:0] OP_SPAN   = 4'd11;
   localparam logic [3:0] OP_END    = 4'd15;
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h020;
@@ -165,6 +180,8 @@ module marabou_dcc_tb;
 
   // APB reset and handshake tracking, counted on apb_pclk edges
   int          apb_reset_left        = 0;
+  int          test_mode_left        = 0;
+  realtime     last_pix_rise         = 0;
   longint      apb_high_edges        = 0;
   longint      pix_release_apb_cycle = 0;
   longint      last_handshake_cycle;
@@ -200,6 +217,14 @@ module marabou_dcc_tb;
   int          frame_line;
   int          long_lines;
 
+  // Flush and blob port rate
+  longint      flush_bound;
+  bit          span_open;
+  int          span_first;
+  int          span_last;
+  longint      span_cycles;
+  longint      span_start_cycle;
+
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
@@ -223,6 +248,8 @@ module marabou_dcc_tb;
       OP_MARK:   return "MARK";
       OP_PIXPIN: return "PIXPIN";
       OP_SLOW:   return "SLOW";
+      OP_FLUSH:  return "FLUSH";
+      OP_SPAN:   return "SPAN";
       OP_END:    return "END";
       default:   return $sformatf("op %0d", op);
     endcase
@@ -273,8 +300,18 @@ module marabou_dcc_tb;
   end
 
   always @(posedge pix_clk) begin
-    pix_cycle <= pix_cycle + 1;
+    pix_cycle     <= pix_cycle + 1;
+    last_pix_rise  = $realtime;
   end
+
+  function automatic realtime next_pix_rise(realtime after);
+    realtime rise;
+    rise = last_pix_rise;
+    while (rise <= after) begin
+      rise = rise + period_ns;
+    end
+    return rise;
+  endfunction
 
   always @(posedge apb_pclk) begin
     apb_cycle <= apb_cycle + 1;
@@ -353,6 +390,18 @@ module marabou_dcc_tb;
         if (offered_bounded && pix_cycle - last_beat_cycle > FLUSH_LIMIT) begin
           fail($sformatf("beat taken %0d cycles after the early start of frame, more than the %0d of a flush",
                          pix_cycle - last_beat_cycle, FLUSH_LIMIT));
+        end
+        if (flush_bound > 0) begin
+          if (!slope_sof) begin
+            fail("beat after a timed flush is not a start of frame");
+          end
+          $display("flush: start of frame taken %0d cycles after the last beat, limit %0d",
+                   pix_cycle - last_beat_cycle, flush_bound);
+          if (pix_cycle - last_beat_cycle > flush_bound) begin
+            fail($sformatf("start of frame taken %0d cycles after the frame's last beat, more than %0d",
+                           pix_cycle - last_beat_cycle, flush_bound));
+          end
+          flush_bound = 0;
         end
         last_beat_cycle = pix_cycle;
         beats_accepted  = beats_accepted + 1;
@@ -444,7 +493,27 @@ module marabou_dcc_tb;
                  blob_index, expected[64], expected[63:0], beat[64], beat[63:0]);
         fail($sformatf("blob beat %0d mismatch", blob_index));
       end
+      if (span_open) begin
+        note_span();
+      end
       blob_index = blob_index + 1;
+    end
+  endtask
+
+  // Beats span_first to span_last of blobs.hex must transfer within
+  // span_cycles, timed from first beat to first beat.
+  task automatic note_span();
+    if (blob_index == span_first) begin
+      span_start_cycle = pix_cycle;
+    end
+    if (blob_index == span_last) begin
+      span_open = 1'b0;
+      $display("blob span: beats %0d to %0d in %0d cycles, limit %0d",
+               span_first, span_last, pix_cycle - span_start_cycle, span_cycles);
+      if (pix_cycle - span_start_cycle > span_cycles) begin
+        fail($sformatf("blob beats %0d to %0d took %0d cycles, more than %0d",
+                       span_first, span_last, pix_cycle - span_start_cycle, span_cycles));
+      end
     end
   endtask
 
@@ -571,6 +640,9 @@ module marabou_dcc_tb;
                               input bit chained = 1'b0, input bit keep_select = 1'b0, input int idle_cycles = 0);
     int  waits;
     bit  settled;
+    if (!apb_presetn) begin
+      wait (apb_presetn);
+    end
     if (!chained) begin
       @(posedge apb_pclk);
       #(SKEW_NS);
@@ -659,9 +731,45 @@ module marabou_dcc_tb;
     end
   endtask
 
+  function automatic bit timed_reset_next();
+    logic [143:0] next;
+    if (op_index + 1 >= script_length) begin
+      return 1'b0;
+    end
+    next = script[op_index + 1];
+    return next[143:140] == OP_APBRST && next[32];
+  endfunction
+
+  // A write followed by a timed APB reset starts at an apb_pclk edge whose
+  // fourth successor, where the request rises, has a pix_clk edge between
+  // REQUEST_EARLY_NS and REQUEST_LATE_NS behind it.
+  task automatic align_write(logic [143:0] command);
+    realtime request_edge;
+    realtime offset;
+    if (command[46] || command[55:48] != 0) begin
+      fail("a write before a timed APB reset must be neither chained nor idle");
+      return;
+    end
+    for (int tries = 0; tries <= ALIGN_TRIES; tries++) begin
+      if (tries == ALIGN_TRIES) begin
+        fail("no apb_pclk edge found for the write before a timed APB reset");
+        return;
+      end
+      @(posedge apb_pclk);
+      request_edge = $realtime + 5 * APB_PERIOD_NS;
+      offset       = next_pix_rise(request_edge) - request_edge;
+      if (offset > REQUEST_EARLY_NS && offset < REQUEST_LATE_NS) begin
+        break;
+      end
+    end
+  endtask
+
   task automatic run_write(logic [143:0] command);
     logic [31:0] read_data;
     logic        error;
+    if (timed_reset_next()) begin
+      align_write(command);
+    end
     apb_transfer(1'b1, command[43:32], command[31:0], read_data, error, command[46], chained_next(), int'(command[55:48]));
     if (error !== command[44]) begin
       fail($sformatf("write of %08h to %03h: pslverr %0d, expected %0d", command[31:0], command[43:32], error, command[44]));
@@ -787,6 +895,55 @@ module marabou_dcc_tb;
     wait (apb_presetn);
   endtask
 
+  // The write before has just completed. Its request rises two apb_pclk
+  // edges later, the pixel side's synchronizer takes it at the next pix_clk
+  // edge, and the pin falls right behind that edge, with test_mode high
+  // until the synchronizer holds the reset. The script goes on at once, and
+  // the next access waits for the release.
+  task automatic run_timed_apb_reset(int cycles);
+    realtime request_edge;
+    realtime offset;
+    if (cycles <= TEST_MODE_EDGES || previous_command_op() != OP_WRITE) begin
+      fail("a timed APB reset must follow a write and last more than the test_mode window");
+      return;
+    end
+    repeat (2) @(posedge apb_pclk);
+    request_edge = $realtime;
+    @(posedge pix_clk);
+    offset = $realtime - request_edge;
+    if (offset <= REQUEST_EARLY_NS || offset >= REQUEST_LATE_NS) begin
+      fail($sformatf("timed APB reset: pix_clk edge %0.2f ns after the request edge, outside %0.1f to %0.1f ns",
+                     offset, REQUEST_EARLY_NS, REQUEST_LATE_NS));
+      return;
+    end
+    $display("timed APB reset: pix_clk edge %0.2f ns and pin low %0.2f ns after the request edge",
+             offset, offset + RESET_DELAY_NS);
+    #(RESET_DELAY_NS);
+    test_mode      = 1'b1;
+    apb_presetn    = 1'b0;
+    test_mode_left = TEST_MODE_EDGES;
+    apb_reset_left = cycles;
+  endtask
+
+  function automatic logic [3:0] previous_command_op();
+    logic [143:0] previous;
+    if (op_index == 0) begin
+      return OP_END;
+    end
+    previous = script[op_index - 1];
+    return previous[143:140];
+  endfunction
+
+  always @(posedge apb_pclk) begin
+    if (test_mode_left > 0) begin
+      test_mode_left = test_mode_left - 1;
+      if (test_mode_left == 0) begin
+        #(SKEW_NS);
+        test_mode = 1'b0;
+      end
+    end
+  end
+
   always @(posedge apb_pclk) begin
     if (apb_reset_left > 0) begin
       apb_reset_left = apb_reset_left - 1;
@@ -843,7 +1000,26 @@ module marabou_dcc_tb;
       fail($sformatf("run ended with %0d of %0d expected blob beats, next expected %017h",
                      blob_index, segment_end, blobs[blob_index]));
     end
+    if (span_open) begin
+      fail($sformatf("blob span from beat %0d to %0d never closed", span_first, span_last));
+    end
+    if (flush_bound > 0) begin
+      fail("timed flush with no start of frame after it");
+    end
     repeat (BLOB_QUIET) @(negedge pix_clk);
+  endtask
+
+  task automatic run_span(logic [143:0] command);
+    if (span_open) begin
+      fail("blob span given while another is open");
+    end
+    span_first  = int'(command[95:64]);
+    span_last   = int'(command[63:32]);
+    span_cycles = longint'(command[31:0]);
+    span_open   = 1'b1;
+    if (span_first < blob_index || span_last <= span_first || span_last >= blob_total) begin
+      fail($sformatf("blob span from beat %0d to %0d does not lie ahead in blobs.hex", span_first, span_last));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -913,6 +1089,8 @@ module marabou_dcc_tb;
         OP_PIXPIN: budget += 2 * longint'(script[line][31:0]) + 2000;
         OP_SLOW:   budget += longint'(script[line][63:32]);
         OP_APBRST: budget += 6 * longint'(script[line][31:0]) + 2000;
+        OP_FLUSH:  budget += longint'(script[line][31:0]);
+        OP_SPAN:   budget += longint'(script[line][31:0]);
         OP_MARK:   mark_values.push_back(int'(script[line][31:0]));
         OP_DRAIN: begin
           budget += 8000;
@@ -993,6 +1171,12 @@ module marabou_dcc_tb;
     paced_frames      = 0;
     frame_line        = 0;
     long_lines        = 0;
+    flush_bound       = 0;
+    span_open         = 1'b0;
+    span_first        = 0;
+    span_last         = 0;
+    span_cycles       = 0;
+    span_start_cycle  = 0;
     ready_hold        = 0;
     blob_period       = 1;
 
@@ -1072,7 +1256,9 @@ module marabou_dcc_tb;
         OP_PIXPIN: run_pixel_pin(command[32], int'(command[31:0]));
         OP_SLOW:   blob_period = int'(command[15:0]);
         OP_APBRST: begin
-          if (script[op_index + 1][143:140] == OP_PIXRST) begin
+          if (command[32]) begin
+            run_timed_apb_reset(int'(command[31:0]));
+          end else if (script[op_index + 1][143:140] == OP_PIXRST) begin
             op_index = op_index + 1;
             run_both_resets(int'(command[31:0]), int'(script[op_index][31:0]), script[op_index][34]);
           end else begin
@@ -1080,6 +1266,8 @@ module marabou_dcc_tb;
           end
         end
         OP_MARK:   run_mark(int'(command[31:0]));
+        OP_FLUSH:  flush_bound = longint'(command[31:0]);
+        OP_SPAN:   run_span(command);
         OP_END:    run_end();
         default:   fail($sformatf("unknown operation %0d", op));
       endcase
