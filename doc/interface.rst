@@ -55,12 +55,12 @@ reset between the two beats of a record leaves.
 ===========
 
 Registers are 32 bits wide at word addresses. Configuration registers are
-held in the ``apb_pclk`` domain and read back at once. Status registers
-and commands are held in the ``pix_clk`` domain and reached through the
+held in the ``apb_pclk`` domain and read back at once. Status registers and
+commands are held in the ``pix_clk`` domain and reached through the
 handshake of section 4, so ``apb_pready`` stays low until it completes. An
-access to an address not in the table, or a write to a read-only register,
-completes with ``apb_pslverr`` set and no effect, and a read then returns 0.
-Unused bits read 0 and ignore writes.
+access to an address not in the table, or a write to a status register or
+to ``ID``, completes with ``apb_pslverr`` set and no effect, and a read
+then returns 0. Unused bits read 0 and ignore writes.
 
 Every transfer must follow APB3: one setup cycle with ``apb_psel`` high and
 ``apb_penable`` low, then the access phase with both high until
@@ -71,15 +71,17 @@ throughout. A transfer may follow the previous one directly, with
 
 ``apb_penable`` is not read. The block takes every cycle in which it is
 idle and ``apb_psel`` is high as the setup phase of a new transfer and
-times the access phase from there, so that an access started before the
-APB reset synchronizer has released the logic still completes, with wait
+times the access phase from there, so that an access started before the APB
+reset synchronizer has released the logic still completes, with wait
 states. ``apb_pready`` and ``apb_pslverr`` are therefore high only in the
-last cycle of a transfer and never while ``apb_psel`` is low. The master or
-interconnect must drive ``apb_psel`` low in every cycle that belongs to no
-transfer to this block. If ``apb_psel`` stays high after the last transfer,
-or the setup phase lasts more than one cycle, the block starts another
-transfer with the values on the bus, which repeats a write, a ``CLEAR`` or
-an ``MBIST`` start. Tying ``apb_penable`` off changes nothing.
+last cycle of a transfer and never while ``apb_psel`` is low, except when
+the master breaks off a transfer at an APB reset, before the ports stop
+(section 6.4). The master or interconnect must drive ``apb_psel`` low in
+every cycle that belongs to no transfer to this block. If ``apb_psel``
+stays high after the last transfer, or the setup phase lasts more than one
+cycle, the block starts another transfer with the values on the bus, which
+repeats a write, a ``CLEAR`` or an ``MBIST`` start. Tying ``apb_penable``
+off changes nothing.
 
 The register map is given below.
 
@@ -93,7 +95,8 @@ Offset   Name          Kind  Fields                      Reset
 0x00C    K1_THRESH     cfg   [19:0] signed threshold     0x0007FFFF
 0x010    K2_THRESH     cfg   [19:0] signed threshold     0x0007FFFF
 0x020    STATUS        stat  see below                   0x00000000
-0x024    FRAME_COUNT   stat  [31:0] frames completed     0x00000000
+0x024    FRAME_COUNT   stat  [31:0] frames ended, early  0x00000000
+                             ends included
 0x028    BLOB_COUNT    stat  [31:0] blobs sent           0x00000000
 0x02C    DROP_COUNT    stat  [15:0] runs dropped,        0x00000000
                              saturating
@@ -144,9 +147,15 @@ side loads a holding register with the transfer and then raises the
 request. The pixel side takes the transfer when it sees the request, loads
 its own holding register with any read data, and raises the acknowledge.
 The APB side then takes the read data and lowers the request, and the
-pixel side lowers the acknowledge. A transfer takes about 3 ``pix_clk`` and
-6 ``apb_pclk`` cycles. Neither holding register is reset by either reset,
-so a reset on one side never changes a value that the other side is taking.
+pixel side lowers the acknowledge. Neither holding register is reset by
+either reset, so a reset on one side never changes a value that the other
+side is taking.
+
+At the rated clocks and with both domains out of reset, a status read or a
+command that finds no handshake open completes with at most 6 wait states.
+A handshake stays open for at most 8 ``apb_pclk`` cycles after the transfer
+that opened it has completed, so a configuration write that directly
+follows another has at most 8 wait states.
 
 The APB side also watches a synchronized copy of the pixel domain's reset.
 While the pixel domain is in reset, or once a reset of it has been seen
@@ -255,15 +264,18 @@ Case                          Outcome
 ============================  ===========================================================
 Blob closing while            The beat at the port stays on ``blob_data`` and
 ``blob_ready`` is low         ``blob_last``, with ``blob_valid`` high, until it
-                              transfers. Two more closed records can wait inside. With
-                              both places taken the labeler stops, the run path fills
-                              and ``slope_ready`` falls, and no pixel, run or blob is
-                              lost. ``BLOB_COUNT`` counts a blob in the cycle in which
-                              its second beat transfers.
+                              transfers. Closed records wait in three places inside,
+                              and a record keeps its place until its second beat is on
+                              ``blob_data``. Beside a first beat at the port two more
+                              closed records can wait, and beside a second beat three.
+                              With all places taken the labeler stops, the run path
+                              fills and ``slope_ready`` falls, and no pixel, run or blob
+                              is lost. ``BLOB_COUNT`` counts a blob in the cycle in
+                              which its second beat transfers.
 Frame end while blobs wait    The flush ends once the frame's last blob has taken one of
-                              the two places, so ``STATUS.BUSY`` can read 0 and
-                              ``FRAME_COUNT`` count the frame while up to two of its
-                              blobs, and the second beat of a third, still wait at the
+                              the three places, so ``STATUS.BUSY`` can read 0 and
+                              ``FRAME_COUNT`` count the frame while up to three of its
+                              blobs, and the second beat of a fourth, still wait at the
                               port. The next frame may start, and its blobs follow them.
 Blob order                    By closing row, and within a row by ascending label.
 Run density above the         ``slope_ready`` falls more often, and no pixel, run or

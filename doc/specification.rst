@@ -194,10 +194,10 @@ frame ends early and the sticky status bit ``EARLY_SOF`` is set. Flag row
 ``y - 1`` then keeps the pixels of beats 0 to ``b0 - 2`` and is cut after
 them, the pending beat ``b0 - 1`` is dropped, and the frame's last flag row
 is ``y - 1`` (or ``y - 2`` when ``b0`` is 0). Flag rows below 1 do not
-exist. The start-of-frame beat is then held until the flush has ended. It
-is then taken as any beat of an idle block, so it starts a frame only if
-the pending ``ENABLE`` is set at that time. An MBIST start that waited for
-the same flush runs first.
+exist. The start-of-frame beat transfers as any beat and is held inside the
+block until the flush has ended. It is then taken as any beat of an idle
+block, so it starts a frame only if the pending ``ENABLE`` is set at that
+time. An MBIST start that waited for the same flush runs first.
 
 3 Labels
 ========
@@ -491,27 +491,41 @@ a later sweep.
 --------------
 
 A line takes 1,024 cycles while the labeler keeps up with the run encoder.
-Port A of the equivalence macro serves one read a cycle: the sweep takes
+The pipeline holds only when eight run tokens wait in the run encoder's
+queue (section 4.7). With the pacing of section 2.2, a line therefore takes
+exactly 1,024 cycles in every frame in which eight tokens never wait.
+
+Port A of the equivalence macro serves one read a cycle. The sweep takes
 511 of each row's cycles, and lookups and allocation reads take the rest.
-This is enough when every flag row holds at most 128 runs, at most 128
-labels are live, and each lookup reaches its root within two reads. These
-limits, the run density of the dense-dent workload, are called the
-run-density bound. Denser rows, longer label chains or a long allocation
-scan lower ``slope_ready`` through the stalled run path and lose nothing.
-A comb of interleaved runs can build a chain of over 200 labels, whose
-first lookup then takes one read a label.
+The labeler keeps up within the run-density bound, the run density of the
+dense-dent workload. A frame is within the bound when ``blob_ready`` stays
+high and every flag row meets the terms below. A live label is one in state
+ROOT or MERGED once the row's sweep has run.
+
+- The row holds at most 128 runs.
+- At most 128 labels are live.
+- Each lookup reaches its root within two reads.
+- The row's lookup and allocation reads fit in the 513 port A cycles that
+  the sweep leaves.
+- Each run touches at most two previous runs and its walk takes one step,
+  or it takes two steps and starts at least 4 pixels after the row's
+  previous run.
+- A run with one loser starts at least 4 pixels after the row's previous
+  run, or takes one cycle on port B and in the accumulator (below).
+
+Denser rows, longer label chains or a long allocation scan lower
+``slope_ready`` through the stalled run path and lose nothing. A comb of
+interleaved runs can build a chain of over 200 labels, whose first lookup
+then takes one read a label.
 
 The walk takes one step a cycle while a current run waits. A step passes
 one previous run, or a pair that the run touches on the terms of section
 4.4, and a run needs at least one step. Previous runs that end more than
 one column before the floor column are passed while no run waits, one a
 cycle, which keeps pace with the encoder because previous runs are at
-least 2 pixels apart and the encoder moves 2 pixels a cycle. The
-pipeline advances while at most seven tokens wait (section 4.7), so within
-the run-density bound a line keeps its 1,024 cycles as long as the walk
-never falls eight tokens behind the encoder. This holds for rows whose runs
-each touch at most two previous runs, at up to one run a cycle, and for
-rows whose runs each need two steps, at up to one run every two cycles.
+least 2 pixels apart and the encoder moves 2 pixels a cycle. The pipeline
+advances while at most seven tokens wait, so a line keeps its 1,024 cycles
+as long as the walk never falls eight tokens behind the encoder.
 
 The runs of a row may come in a burst at the start of a line. The labeler
 accepts a run that touches one or two previous runs every cycle, which is
@@ -520,28 +534,30 @@ run with one loser takes one cycle on port B when the last run committed
 before it in the row that was not dropped had the same winner, because
 that winner's ROOT word is then the last one written (section 4.4).
 Dropped runs committed in between do not change this. It also takes one
-cycle in the accumulator when its ADD is accepted in the cycle after a NEW
-or ADD of its label (section 4.6), as in a row that merges a series of
+cycle in the accumulator when its ADD is accepted right behind another
+event of its label (section 4.6), as in a row that merges a series of
 labels into one. Otherwise a run with one loser takes two cycles, which
-matches runs 4 pixels apart. From the end-of-row token to the first accepted run of the
-next row takes 6 cycles, for the read of the previous row's first pair,
-its lookup and the walk, and the run queue takes up the runs that arrive
-meanwhile.
+matches runs 4 pixels apart. From the end-of-row token to the first
+accepted run of the next row takes 6 cycles, for the read of the previous
+row's first pair, its lookup and the walk, and the run queue takes up the
+runs that arrive meanwhile.
 
 Every line of the paced frames of the sign-off testbench is checked against
-1,024 cycles, among them the workload and half frames and, within the
-bound, rows of 128 one-pixel runs every 2 pixels that each touch two
-previous runs and merge one label a run (a checkerboard), and 127 runs to
-the right of 128 previous runs that none of them touches.
+1,024 cycles. Among them are the workload and half frames and, within the
+bound, two checkerboards of rows of 128 one-pixel runs every 2 pixels, in
+which every run touches two previous runs and merges one label (one whose
+first merging run touches two previous runs, one whose first touches one),
+rows of 128 one-pixel runs every 2 pixels on every second flag row, whose
+sweeps each close the 128 blobs of two rows before, and 127 runs to the
+right of 128 previous runs that none of them touches.
 
-The pipeline holds only when eight run tokens wait in the run encoder's
-queue (section 4.7). With the pacing of section 2.2, a line therefore takes
-exactly 1,024 cycles in every frame in which eight tokens never wait.
-
-The frame flush takes three passes of 511 cycles and the tail of the last
-row, about 1,600 cycles, during which the next start of frame waits. When
-many blobs close in the last passes it is set by the blob port instead, at
-two cycles a blob, so up to about 2,050 cycles.
+The frame flush runs the tail of the last row and three sweep passes of
+511 cycles, during which the next start of frame waits. With ``blob_ready``
+high, ``slope_ready`` can be high again at most 1,700 cycles (``LANES`` 2)
+or 1,800 cycles (``LANES`` 1) after the frame's last accepted beat, plus one
+cycle for each blob that closes in the passes, because the blob port sends
+a record every two cycles (section 4.6). A stalled blob port lengthens the
+flush.
 
 4.6 Feature accumulator
 -----------------------
@@ -549,15 +565,20 @@ two cycles a blob, so up to about 2,050 cycles.
 Each event is a read, combine and write of one record through port A and
 port B of the four feature macros. A MERGE, and an ADD that names a loser,
 read two records over two cycles, and the ADD adds its run to the winner's
-record in the first of them. An ADD that names a loser and is accepted in
-the cycle after a NEW or ADD of its own label reads only the loser's
-record. It takes its label's record from the write history and folds the
-loser's record, its label's record and the run in one cycle. Every read is compared with all writes
-still in flight, and takes the newest written record where the addresses
-match, so a MERGE one, two or three cycles after an update of either label
-sees that update. A CLOSE reads the record into a two-entry blob queue,
-and ``blob_ready`` low holds the queue. A full queue stops the events, and
-a long stall reaches ``slope_ready`` through the labeler.
+record in the first of them. An ADD that names a loser reads only the
+loser's record when it is accepted in the cycle after a NEW or one-cycle ADD
+of its label, or two cycles after a MERGE or two-cycle ADD of its label,
+since that event then writes the label's record in the cycle before the ADD
+combines. It takes its label's record from the write history and folds the
+loser's record, its label's record and the run in one cycle. Every read is
+compared with all writes still in flight, and takes the newest written
+record where the addresses match, so a MERGE one, two or three cycles after
+an update of either label sees that update. A CLOSE reads the record into a
+three-entry blob queue, and ``blob_ready`` low holds the queue. A record
+keeps its entry until its second beat is on ``blob_data``, and CLOSE events
+in flight count against the same three entries, so the port sends a record
+every two cycles while ``blob_ready`` is high. A full queue stops the
+events, and a long stall reaches ``slope_ready`` through the labeler.
 
 4.7 Pipeline timing
 -------------------
