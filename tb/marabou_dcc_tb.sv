@@ -28,12 +28,14 @@ module marabou_dcc_tb;
   localparam real SKEW_NS          = 1.0;
   localparam real ALIVE_DELAY_NS   = 30.7;
 
-  // Wait states are bounded only once every handshake has closed and both
-  // domains have been out of reset long enough for the memory
-  // initialization and the configuration send to finish.
+  // Wait states are bounded only once both domains have been out of reset
+  // long enough for the memory initialization and the configuration send
+  // to finish (Marabou-DCC Interface 4): a status read or command with every
+  // handshake closed, and a configuration write behind any transfer.
   localparam int  APB_QUIET_CYCLES = 64;
   localparam int  APB_SETTLE       = 2000;
-  localparam int  APB_STATUS_WAITS = 32;
+  localparam int  APB_STATUS_WAITS = 6;
+  localparam int  APB_CONFIG_WAITS = 8;
   localparam int  APB_MAX_WAITS    = 8192;
   localparam int  BLOB_QUIET       = 64;
   localparam int  END_QUIET        = 4000;
@@ -639,6 +641,7 @@ module marabou_dcc_tb;
                               output logic [31:0] read_data, output logic error,
                               input bit chained = 1'b0, input bit keep_select = 1'b0, input int idle_cycles = 0);
     int  waits;
+    bit  awake;
     bit  settled;
     if (!apb_presetn) begin
       wait (apb_presetn);
@@ -655,8 +658,8 @@ module marabou_dcc_tb;
         end
       end
     end
-    settled = apb_cycle - last_handshake_cycle >= APB_QUIET_CYCLES && apb_high_edges >= APB_SETTLE &&
-              apb_cycle - pix_release_apb_cycle >= APB_SETTLE;
+    awake   = apb_high_edges >= APB_SETTLE && apb_cycle - pix_release_apb_cycle >= APB_SETTLE;
+    settled = awake && apb_cycle - last_handshake_cycle >= APB_QUIET_CYCLES;
 
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -689,6 +692,9 @@ module marabou_dcc_tb;
     end
     if (settled && handshake_address(address) && waits > APB_STATUS_WAITS) begin
       fail($sformatf("access to %03h took %0d wait states with the pixel domain idle", address, waits));
+    end
+    if (awake && write && configuration_address(address) && waits > APB_CONFIG_WAITS) begin
+      fail($sformatf("configuration write of %03h took %0d wait states", address, waits));
     end
     if (handshake_address(address) || (write && configuration_address(address))) begin
       last_handshake_cycle = apb_cycle;
