@@ -113,8 +113,8 @@ class Case:
             self.wait(64)
 
     # slope stream
-    # With bounded set, the second beat must be taken within the flush bound
-    # of the first, an early start of frame.
+    # With bounded set, the second beat must be taken within the flush of
+    # the first, an early start of frame.
     def stream(self, sof, sol, sx, sy, paced=False, bounded=False):
         events = len(self.block.labeler.events)
         frames = self.block.frame_count
@@ -127,7 +127,7 @@ class Case:
             if sof[index] and paced:
                 value |= 1 << 130
             if bounded and index == 1:
-                value |= 1 << 131
+                self.flush_limit(EARLY_FLUSH_LIMIT, start=False)
             self.command(OP_BEAT, value | pack_beat(sx[index], sy[index]))
         self.cycles += CYCLES_BEAT * len(sof)
         finished = self.block.frame_count - frames
@@ -213,9 +213,10 @@ class Case:
     def apb_release(self):
         self.block.apb_reset()
 
-    # The next start of frame must be taken within cycles of the beat before.
-    def flush_limit(self, cycles):
-        self.command(OP_FLUSH, cycles)
+    # The next beat, a start of frame unless start is cleared, must be taken
+    # within cycles of the beat before.
+    def flush_limit(self, cycles, start=True):
+        self.command(OP_FLUSH, int(start) << 32 | cycles)
 
     # The first beats of the next count records must leave within cycles,
     # timed from the first record's first beat to the last record's.
@@ -1000,8 +1001,13 @@ def case_resets():
 FLUSH_FIXED    = 1700
 FLUSH_PER_BLOB = 1
 
+# Behind an early start of frame, three sweep passes of 511 cycles and the
+# tail of the last row take about 1,600 cycles. The limit on the next
+# frame's second beat leaves room for the held start, not for a pass.
+EARLY_FLUSH_LIMIT = 1750
 
-def flush_limit(case, closes):
+
+def flush_bound(case, closes):
     last_row = len(case.block.frame_rows)
     passed = sum(1 for row, _ in case.block.labeler.closes[closes:] if row > last_row)
     return FLUSH_FIXED + FLUSH_PER_BLOB * passed
@@ -1072,13 +1078,13 @@ def case_frames():
     case.configure(lines, GRID_K1, GRID_K2)
     closes = len(case.block.labeler.closes)
     case.frame(empty_sx, empty_sy)
-    case.flush_limit(flush_limit(case, closes))
+    case.flush_limit(flush_bound(case, closes))
     case.blob_span(511, 2 * 510)
     closes = len(case.block.labeler.closes)
     case.frame(dots_sx, dots_sy)
     assert [(run.first, run.last) for run in case.block.frame_rows[2]] == [(x, x) for x in range(1, 2042, 4)]
     assert not case.block.frame_rows[0] and not case.block.frame_rows[1]
-    case.flush_limit(flush_limit(case, closes))
+    case.flush_limit(flush_bound(case, closes))
     case.frame(empty_sx, empty_sy)
     case.drain()
     counters(case)

@@ -45,10 +45,6 @@ module marabou_dcc_tb;
   localparam int  MBIST_START      = 64;
   localparam int  MBIST_CYCLES     = 10000;
 
-  // Three sweep passes of 511 cycles and the tail of the last row take about
-  // 1,600 cycles. The limit leaves room for the held start, not for a pass.
-  localparam int  FLUSH_LIMIT      = 1750;
-
   // A timed APB reset is driven with test_mode high, so that it enters the
   // APB logic between clock edges, as a late reset tree would. Through the
   // synchronizer it enters at an apb_pclk edge, and the pixel side then
@@ -206,7 +202,6 @@ module marabou_dcc_tb;
   longint      mbist_from_cycle;
   longint      mbist_to_cycle;
   bit          offered_paced;
-  bit          offered_bounded;
   longint      last_beat_cycle;
   bit          frame_paced;
   bit          paced_seen;
@@ -221,6 +216,7 @@ module marabou_dcc_tb;
 
   // Flush and blob port rate
   longint      flush_bound;
+  bit          flush_start;
   bit          span_open;
   int          span_first;
   int          span_last;
@@ -389,18 +385,14 @@ module marabou_dcc_tb;
       end
 
       if (slope_valid && slope_ready) begin
-        if (offered_bounded && pix_cycle - last_beat_cycle > FLUSH_LIMIT) begin
-          fail($sformatf("beat taken %0d cycles after the early start of frame, more than the %0d of a flush",
-                         pix_cycle - last_beat_cycle, FLUSH_LIMIT));
-        end
         if (flush_bound > 0) begin
-          if (!slope_sof) begin
+          if (flush_start && !slope_sof) begin
             fail("beat after a timed flush is not a start of frame");
           end
-          $display("flush: start of frame taken %0d cycles after the last beat, limit %0d",
+          $display("flush: beat taken %0d cycles after the beat before, limit %0d",
                    pix_cycle - last_beat_cycle, flush_bound);
           if (pix_cycle - last_beat_cycle > flush_bound) begin
-            fail($sformatf("start of frame taken %0d cycles after the frame's last beat, more than %0d",
+            fail($sformatf("beat taken %0d cycles after the beat before, more than the %0d of a flush",
                            pix_cycle - last_beat_cycle, flush_bound));
           end
           flush_bound = 0;
@@ -580,7 +572,6 @@ module marabou_dcc_tb;
     slope_sol       = command[128];
     slope_sof       = command[129];
     offered_paced   = command[130];
-    offered_bounded = command[131];
     do begin
       @(negedge pix_clk);
     end while (!slope_ready);
@@ -1165,7 +1156,6 @@ module marabou_dcc_tb;
     mbist_from_cycle  = 0;
     mbist_to_cycle    = 0;
     offered_paced     = 1'b0;
-    offered_bounded   = 1'b0;
     last_beat_cycle   = 0;
     frame_paced       = 1'b0;
     paced_seen        = 1'b0;
@@ -1178,6 +1168,7 @@ module marabou_dcc_tb;
     frame_line        = 0;
     long_lines        = 0;
     flush_bound       = 0;
+    flush_start       = 1'b0;
     span_open         = 1'b0;
     span_first        = 0;
     span_last         = 0;
@@ -1272,7 +1263,10 @@ module marabou_dcc_tb;
           end
         end
         OP_MARK:   run_mark(int'(command[31:0]));
-        OP_FLUSH:  flush_bound = longint'(command[31:0]);
+        OP_FLUSH: begin
+          flush_bound = longint'(command[31:0]);
+          flush_start = command[32];
+        end
         OP_SPAN:   run_span(command);
         OP_END:    run_end();
         default:   fail($sformatf("unknown operation %0d", op));
