@@ -152,10 +152,14 @@ either reset, so a reset on one side never changes a value that the other
 side is taking.
 
 At the rated clocks and with both domains out of reset, a status read or a
-command that finds no handshake open completes with at most 6 wait states.
-A handshake stays open for at most 8 ``apb_pclk`` cycles after the transfer
-that opened it has completed, so a configuration write that directly
-follows another has at most 8 wait states.
+command completes with at most 6 wait states if, in its setup cycle, no
+handshake is open and no completed configuration write is still waiting
+for its handshake. A handshake stays open for at most 8 ``apb_pclk``
+cycles after the status read or command that opened it has completed. The
+handshake that sends a configuration write stays open for at most 9
+``apb_pclk`` cycles after the later of the write's completion and the last
+cycle of the handshake before it. A configuration write has at most 8 wait
+states.
 
 The APB side also watches a synchronized copy of the pixel domain's reset.
 While the pixel domain is in reset, or once a reset of it has been seen
