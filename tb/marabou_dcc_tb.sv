@@ -710,12 +710,17 @@ module marabou_dcc_tb;
   // Script operations
   // ---------------------------------------------------------------------------
 
+  // The script line at index, or an END line where the script has none.
+  function automatic logic [143:0] script_line(int index);
+    if (index < 0 || index >= script_length) begin
+      return {OP_END, 140'd0};
+    end
+    return script[index];
+  endfunction
+
   function automatic bit chained_next();
     logic [143:0] next;
-    if (op_index + 1 >= script_length) begin
-      return 1'b0;
-    end
-    next = script[op_index + 1];
+    next = script_line(op_index + 1);
     return (next[143:140] == OP_WRITE || next[143:140] == OP_READ) && next[46];
   endfunction
 
@@ -730,11 +735,14 @@ module marabou_dcc_tb;
 
   function automatic bit timed_reset_next();
     logic [143:0] next;
-    if (op_index + 1 >= script_length) begin
-      return 1'b0;
-    end
-    next = script[op_index + 1];
+    next = script_line(op_index + 1);
     return next[143:140] == OP_APBRST && next[32];
+  endfunction
+
+  // The pix_clk edge that first samples a request must lie this far behind
+  // the apb_pclk edge at which the request rises.
+  function automatic bit request_in_window(realtime offset);
+    return offset > REQUEST_EARLY_NS && offset < REQUEST_LATE_NS;
   endfunction
 
   // A write followed by a timed APB reset starts at an apb_pclk edge whose
@@ -755,7 +763,7 @@ module marabou_dcc_tb;
       @(posedge apb_pclk);
       request_edge = $realtime + 5 * APB_PERIOD_NS;
       offset       = next_pix_rise(request_edge) - request_edge;
-      if (offset > REQUEST_EARLY_NS && offset < REQUEST_LATE_NS) begin
+      if (request_in_window(offset)) begin
         break;
       end
     end
@@ -908,7 +916,7 @@ module marabou_dcc_tb;
     request_edge = $realtime;
     @(posedge pix_clk);
     offset = $realtime - request_edge;
-    if (offset <= REQUEST_EARLY_NS || offset >= REQUEST_LATE_NS) begin
+    if (!request_in_window(offset)) begin
       fail($sformatf("timed APB reset: pix_clk edge %0.2f ns after the request edge, outside %0.1f to %0.1f ns",
                      offset, REQUEST_EARLY_NS, REQUEST_LATE_NS));
       return;
@@ -924,10 +932,7 @@ module marabou_dcc_tb;
 
   function automatic logic [3:0] previous_command_op();
     logic [143:0] previous;
-    if (op_index == 0) begin
-      return OP_END;
-    end
-    previous = script[op_index - 1];
+    previous = script_line(op_index - 1);
     return previous[143:140];
   endfunction
 
