@@ -21,8 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The taps of the chip's TopMetal2 grid land on the ring's north and south
 # sides, so the ring is wide: it spreads each tap's current along the edge.
+# The kit's rule TM2.bR asks 5.0 um between TopMetal2 lines that run side by
+# side for more than 50 um where one of them is wider than 5.0 um, so the
+# ring's TopMetal2 sides stand 5.0 um apart; TopMetal1, which has no such
+# rule, keeps 2.0 um. With the core offset of 2.0 um the north and south
+# sides take 23 um of the 26.46 um margin, the east and west sides 20 of 24.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring   -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 -core_offsets 2.0
+add_pdn_ring   -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings {2.0 5.0} -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0  -pitch 75.6 -offset 20.0 -extend_to_core_ring

@@ -46,7 +46,7 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 # Taps of the chip's TopMetal2 grid on the ring, from 'make taps'
 [power]
 mode        = "func"
-sources.VDD = [["TopMetal2", 293.52, 1924.90], ["TopMetal2", 880.56, 1924.90], ["TopMetal2", 1467.60, 1924.90], ["TopMetal2", 419.36, 10.46], ["TopMetal2", 1258.08, 10.46], ["TopMetal2", 2096.80, 10.46]]
+sources.VDD = [["TopMetal2", 293.52, 1927.90], ["TopMetal2", 880.56, 1927.90], ["TopMetal2", 1467.60, 1927.90], ["TopMetal2", 419.36, 7.46], ["TopMetal2", 1258.08, 7.46], ["TopMetal2", 2096.80, 7.46]]
 sources.VSS = [["TopMetal2", 293.52, 1914.90], ["TopMetal2", 880.56, 1914.90], ["TopMetal2", 1467.60, 1914.90], ["TopMetal2", 419.36, 20.46], ["TopMetal2", 1258.08, 20.46], ["TopMetal2", 2096.80, 20.46]]
 
 # ---------------------------------------------------------------------------

@@ -62,7 +62,7 @@ expect_rejection direction_flipped "valid is input in the LEF, output in the net
 python3 $cases/damage.py "$views/marabou_dcc.lef" "$out/marabou_dcc.lef"
 expect_rejection layout \
   "pin blob_valid is on the north edge, the interface places it east" \
-  "VDD tap at 293.52 1924.90 on TopMetal2 lies in 0 pins" \
+  "VDD tap at 293.52 1927.90 on TopMetal2 lies in 0 pins" \
   "is not obstructed on TopMetal1" -- \
   openroad -python -exit -no_splash scripts/views_agree.py --lef "$out/marabou_dcc.lef" \
     --lib "$views"/marabou_dcc_{slow,typ,fast}.lib \
