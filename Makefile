@@ -27,7 +27,7 @@ STAMP     := python3 scripts/stamp.py
 
 .PHONY: synth floorplan place cts route final eco eco2 paths-final clock-gates views views-faults ci ci-flow flow-check check-floorplan early signoff signoff-verdict signoff-checks own-checks \
         scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization clock-insertion \
-        power-faults taps paths check-floorplan-faults clean-flow model-test function rtl-equiv rtl-equiv-faults FORCE
+        power-faults gds-rules taps paths check-floorplan-faults clean-flow model-test function rtl-equiv rtl-equiv-faults FORCE
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -55,12 +55,12 @@ $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
 	@$(STAMP) $@ --files $< flow/cts.mk flow/cts.tcl
 
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
-	@$(STAMP) $@ --files $< flow/route.mk flow/global_route_post.tcl
+	@$(STAMP) $@ --files $< flow/route.mk flow/global_route_post.tcl flow/macro_diodes.tcl
 
 $(STAMPS)/final.sha256: $(STAMPS)/route.sha256 FORCE
 	@$(STAMP) $@ --files $<
 
-ECO_FILES := flow/eco_common.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+ECO_FILES := flow/eco_common.tcl flow/macro_diodes.tcl flow/fastroute.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
 
 $(STAMPS)/eco.sha256: $(STAMPS)/final.sha256 FORCE
 	@$(STAMP) $@ --files $< flow/eco.tcl $(ECO_FILES) --values "$(ECO_SETTINGS)"
@@ -258,7 +258,15 @@ signoff-checks: eco2
 # ---------------------------------------------------------------------------
 
 own-checks: scan-shift four-state gate-faults power-ratios ir-workloads mbist-gate gated-flops utilization \
-            clock-insertion power-faults
+            clock-insertion power-faults gds-rules
+
+# The kit's antenna rules with each diode and driver counted only from the
+# layer that joins it to the gate, and its recommended TopMetal2 spacing
+# TM2.bR, on the final GDS with the SRAMs' own layout: sign-off runs
+# neither. The antenna run took over half an hour.
+gds-rules: eco2
+	python3 scripts/gds_rules.py --gds $(FINAL)/6_final.gds --top $(DESIGN) --out $(CURDIR)/build/gds_rules \
+	    --threads $(NUM_CORES)
 
 scan-shift: eco2
 	python3 scripts/gate/scan_shift.py $(FINAL)/6_final.odb $(RESULTS)/scan_chains.txt

@@ -6,6 +6,8 @@
 # the cells and nets it adds are named after it, so that the rounds' names
 # never meet.
 
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
@@ -453,6 +455,10 @@ proc buffer_antenna_sinks {pins} {
 
 proc finish_eco {} {
     set block [ord::get_db_block]
+
+    # An SRAM pin behind a buffer of the round, and a buffer of the round
+    # after an SRAM output, get a diode of their new nets.
+    macro_pin_diodes ${::eco_prefix}_macrodiode
 
     # Unchanged cells are locked, so that legalization moves only new and
     # resized cells and every other wire stays valid. They stay locked

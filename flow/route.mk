@@ -17,3 +17,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # in r28 further rounds only rerouted the same net again.
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Diodes at the SRAM inputs and at the gates that SRAM outputs drive
+# (flow/macro_diodes.tcl): a pin keeps a diode of its net within the reach,
+# in um; inputs driven by a tie cell get none.
+export MACRO_DIODE_CELL  = sg13g2_antennanp
+export MACRO_DIODE_REACH = 40
+export MACRO_DIODE_TIES  = sg13g2_tie*
