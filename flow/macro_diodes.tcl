@@ -28,7 +28,7 @@ proc macro_pin_diodes {prefix} {
     set reach  [expr {$::env(MACRO_DIODE_REACH) * $dbu}]
     set master [[ord::get_db] findMaster $::env(MACRO_DIODE_CELL)]
     if {$master eq "NULL"} {
-        utl::error FLW 940 "macro diodes: no master $::env(MACRO_DIODE_CELL)"
+        utl::error FLW 950 "macro diodes: no master $::env(MACRO_DIODE_CELL)"
     }
     set diode_pin [[lindex [lmap mterm [$master getMTerms] {
         expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm}
@@ -67,7 +67,7 @@ proc macro_pin_diodes {prefix} {
         }
     }
     if {$macros == 0} {
-        utl::error FLW 941 "macro diodes: the design has no macro"
+        utl::error FLW 951 "macro diodes: the design has no macro"
     }
 
     # The next free number of the prefix
@@ -105,14 +105,14 @@ proc macro_pin_diodes {prefix} {
         incr number
         set diode [odb::dbInst_create $block $master $name]
         if {$diode eq "NULL"} {
-            utl::error FLW 942 "macro diodes: could not create $name"
+            utl::error FLW 952 "macro diodes: could not create $name"
         }
         [$diode findITerm $diode_pin] connect $net
         $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $diode setPlacementStatus PLACED
         incr added
     }
-    utl::info FLW 943 "macro diodes: [llength $sites] pins and gates, $kept had a diode, $added added"
+    utl::info FLW 953 "macro diodes: [llength $sites] pins and gates, $kept had a diode, $added added"
     return $added
 }
 
