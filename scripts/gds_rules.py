@@ -11,8 +11,9 @@ marker:
   rule without a diode (Ant.b, Ant.d). The stricter deck is written into
   the output folder, never into the project.
 - TM2.bR: the kit's recommended TopMetal2 rule, 5.0 um between lines that
-  run side by side for more than 50 um where one is wider than 5.0 um, from
-  the kit's main deck with its topmetal2 table alone.
+  run side by side for more than 50 um where one is wider than 5.0 um, by
+  scripts/drc/tm2_wide_space.drc with the kit's values (the kit's main deck
+  writes it in a form that misses the gaps of a wide ring).
 
 The SRAMs' own layout is in the GDS, so their metal and gates count. A rule
 deck that is missing, a pattern of the deck that is no longer found, a
@@ -21,6 +22,7 @@ fail the check.
 """
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -94,16 +96,18 @@ def markers(report):
 
 
 def describe(values):
-    """Short text of a marker's values: its first point and any number."""
-    points = []
+    """Short text of a marker's values: the centre of its shape and any number."""
+    centre = []
     numbers = []
     for value in values:
-        match = re.search(r"\(([-0-9.]+),([-0-9.]+)", value)
-        if match and not points:
-            points.append(f"({float(match.group(1)):.2f}, {float(match.group(2)):.2f})")
+        points = [(float(x), float(y)) for x, y in re.findall(r"([-0-9.]+),([-0-9.]+)", value)]
+        if points and not centre:
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            centre.append(f"at ({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})")
         for number in re.findall(r"^(?:float|real):\s*([-0-9.eE+]+)$", value.strip()):
             numbers.append(f"{float(number):.1f}")
-    return " ".join(points + numbers)
+    return " ".join(centre + numbers)
 
 
 def main():
@@ -135,19 +139,20 @@ def main():
              "-rd", f"report={reports['antenna']}", "-rd", f"threads={args.threads}"],
             os.path.join(args.out, "antenna.log"))
     if args.only in (None, "tm2"):
-        deck = os.path.join(kit_drc, "ihp-sg13g2.drc")
-        if not os.path.isfile(deck):
-            fail(f"no main deck at {deck}")
+        rules = os.path.join(kit_decks, "sg13g2_tech_default.json")
+        try:
+            with open(rules) as handle:
+                values = json.load(handle)["drc_rules"]
+            space, width, run_length = (float(values[key]) for key in ("TM2_bR", "TM2_bR_w", "TM2_bR_cr"))
+        except (OSError, KeyError, ValueError) as error:
+            fail(f"the kit's TM2.bR values cannot be read from {rules}: {error}")
         reports["tm2"] = os.path.join(args.out, "topmetal2.lyrdb")
         if os.path.exists(reports["tm2"]):
             os.remove(reports["tm2"])
-        log = os.path.join(args.out, "topmetal2.log")
-        run(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
-             "-rd", f"report={reports['tm2']}", "-rd", f"threads={args.threads}", "-rd", "tables=topmetal2",
-             "-rd", "no_feol=true", "-rd", "no_beol=true", "-rd", f"log={log}.deck"], log)
-        with open(log) as handle:
-            if "Executing rule TM2.bR" not in handle.read():
-                fail(f"the main deck did not run TM2.bR, see {log}")
+        run(["klayout", "-b", "-r", os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc", "tm2_wide_space.drc"),
+             "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}", "-rd", f"report={reports['tm2']}",
+             "-rd", f"space={space}", "-rd", f"width={width}", "-rd", f"run={run_length}"],
+            os.path.join(args.out, "topmetal2.log"))
 
     total = 0
     for name, report in reports.items():
