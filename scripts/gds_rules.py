@@ -95,19 +95,36 @@ def markers(report):
     return found
 
 
-def describe(values):
-    """Short text of a marker's values: the centre of its shape and any number."""
-    centre = []
-    numbers = []
+# The antenna deck's cumulative ratio for each rule's layer
+RATIO_KEYS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2",
+              "Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
+              "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
+
+
+def describe(category, values):
+    """Short text of a marker: the centre of its shape and, for an antenna
+    rule, the cumulative ratio of the rule's layer."""
+    centre = ""
+    named = {}
     for value in values:
+        match = re.match(r"^\[#(\w+)\] float: ([-0-9.eE+]+)$", value.strip())
+        if match:
+            named[match.group(1)] = float(match.group(2))
+            continue
         points = [(float(x), float(y)) for x, y in re.findall(r"([-0-9.]+),([-0-9.]+)", value)]
         if points and not centre:
             xs = [x for x, _ in points]
             ys = [y for _, y in points]
-            centre.append(f"at ({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})")
-        for number in re.findall(r"^(?:float|real):\s*([-0-9.eE+]+)$", value.strip()):
-            numbers.append(f"{float(number):.1f}")
-    return " ".join(centre + numbers)
+            centre = f"at ({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})"
+    text = centre
+    layer = category.split("_", 1)[1] if "_" in category else ""
+    if layer in RATIO_KEYS:
+        key = RATIO_KEYS[layer]
+        if key not in named:
+            fail(f"marker {category} {centre} has no value {key}")
+        text += f" ratio {named[key]:.1f}"
+    return text
 
 
 def main():
@@ -160,7 +177,7 @@ def main():
         counts = {}
         for category, values in found:
             counts[category] = counts.get(category, 0) + 1
-            print(f"gds rules: {name}: {category} {describe(values)}")
+            print(f"gds rules: {name}: {category} {describe(category, values)}")
         summary = ", ".join(f"{category} {count}" for category, count in sorted(counts.items())) or "no marker"
         print(f"gds rules: {name}: {summary} ({report})")
         total += len(found)
