@@ -125,11 +125,14 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256 | $(RESULTS)/6_final.gds
 
 # The second round touches only the clock pins, drivers and SRAM pins over
 # their slew limits and the setup and hold endpoints within its margins; on
-# r41c that was 3 clock pins, 13 slew pins and one setup endpoint.
+# r41c that was 3 clock pins, 13 slew pins and one setup endpoint. Its hold
+# margin is the first round's: a clock leaf buffer of the round and its
+# nets are judged on a placement estimate, and in r60a sign-off read a
+# register behind one 0.037 ns below what the round had judged.
 ECO2_RESULTS    := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN)/eco2
 FINAL           := $(ECO2_RESULTS)
 ECO2_SETTINGS   := ECO_NET_LIMIT=300 ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.1 ECO_SETUP_MOVES=sizeup,swap,buffer \
-                   ECO_HOLD_MARGIN=0.02 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 \
+                   ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_DELAY_ROOM=1.0 \
                    ECO_ANTENNA_MARGIN=30 ECO_PIN_BUFFER=sg13g2_buf_4 ECO_DIODE_CELL=sg13g2_antennanp ECO_FANOUT_LIMIT=8 \
                    ECO_ANTENNA_BUFFER=sg13g2_buf_8 ECO_MACRO_CAP=0.062
 

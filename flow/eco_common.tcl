@@ -170,7 +170,7 @@ proc read_signoff_parasitics {} {
 
 # A slow clock pin sits at the end of a long tree wire. Its pins on one net
 # are gathered in groups of 150 um, and each group gets a buffer at the
-# group, on the place of the member nearest the group's centre, so that the
+# group, on the pin of the member nearest the group's centre, so that the
 # tree's own buffer drives the long wire and the new one only the group's.
 # A buffer put halfway along the wire instead could land in a cell-free
 # strip, and the legalizer then moved it back beside the driver: on r38 a
@@ -187,9 +187,13 @@ proc buffer_clock_leaves {} {
     dict for {net pins} $slow_nets {
         set groups {}
         foreach pin $pins {
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            set x [$box xMin]
-            set y [$box yMin]
+            set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 938 "ECO: clock pin [get_full_name $pin] not found in the database"
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set placed 0
             for {set i 0} {$i < [llength $groups]} {incr i} {
                 lassign [lindex $groups $i] seed_x seed_y members

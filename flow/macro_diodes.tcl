@@ -18,7 +18,10 @@
 # An input driven by a tie cell (MACRO_DIODE_TIES) gets none: the tie cell's
 # own diffusion serves as its diode, joined by the tie's short wire, and the
 # tie cells stand 10 to 40 um from their pins, while 2,286 more diodes at
-# the pin edges moved cells up to 35 um in legalization.
+# the pin edges moved cells up to 35 um in legalization. Nor does a clock
+# input (MACRO_DIODE_SKIP): its clock gate stands beside the pin, and a
+# diode's wire on the gate's output put the SRAM clock over the slew limit
+# of the clock pins.
 #
 # The diodes are created at the pin or gate and left for the caller's
 # detailed_placement to legalize. Returns the number added.
@@ -50,7 +53,7 @@ proc macro_pin_diodes {prefix} {
                 continue
             }
             if {[$iterm isInputSignal]} {
-                if {![tie_net $net]} {
+                if {![tie_net $net] && ![string match $::env(MACRO_DIODE_SKIP) [[$iterm getMTerm] getName]]} {
                     lappend sites [list $net [outside_point $iterm $macro_box]]
                 }
             } elseif {[$iterm isOutputSignal]} {
@@ -78,26 +81,36 @@ proc macro_pin_diodes {prefix} {
         }
     }
 
+    # A site counts as served by a diode of its net within the reach. Where
+    # the legalizer put a site's diode farther, the net still holds one
+    # macro diode for each of its sites, and none is added again.
+    set site_count [dict create]
+    foreach site $sites {
+        dict incr site_count [[lindex $site 0] getName]
+    }
     set added 0
     set kept 0
     foreach site $sites {
         lassign $site net point
         lassign $point x y
         set near 0
+        set made 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getName] ne [$master getName]} {
                 continue
+            }
+            if {[string match *macrodiode_* [$inst getName]]} {
+                incr made
             }
             set box [$inst getBBox]
             set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
             set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
             if {$dx + $dy <= $reach} {
                 set near 1
-                break
             }
         }
-        if {$near} {
+        if {$near || $made >= [dict get $site_count [$net getName]]} {
             incr kept
             continue
         }

@@ -20,7 +20,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Diodes at the SRAM inputs and at the gates that SRAM outputs drive
 # (flow/macro_diodes.tcl): a pin keeps a diode of its net within the reach,
-# in um; inputs driven by a tie cell get none.
+# in um; inputs driven by a tie cell and clock inputs get none.
 export MACRO_DIODE_CELL  = sg13g2_antennanp
 export MACRO_DIODE_REACH = 40
 export MACRO_DIODE_TIES  = sg13g2_tie*
+export MACRO_DIODE_SKIP  = *_CLK
