@@ -187,7 +187,8 @@ proc buffer_clock_leaves {} {
     dict for {net pins} $slow_nets {
         set groups {}
         foreach pin $pins {
-            set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {$iterm eq "NULL"} {
                 utl::error FLW 938 "ECO: clock pin [get_full_name $pin] not found in the database"
             }
