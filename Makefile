@@ -266,7 +266,7 @@ own-checks: scan-shift four-state gate-faults power-ratios ir-workloads mbist-ga
 # The kit's antenna rules with each diode and driver counted only from the
 # layer that joins it to the gate, and its recommended TopMetal2 spacing
 # TM2.bR, on the final GDS with the SRAMs' own layout: sign-off runs
-# neither. The antenna run took over half an hour.
+# neither. The antenna run took 14 to 16 minutes at 5 to 8 threads (r60).
 gds-rules: eco2
 	python3 scripts/gds_rules.py --gds $(FINAL)/6_final.gds --top $(DESIGN) --out $(CURDIR)/build/gds_rules \
 	    --threads $(NUM_CORES)

@@ -84,6 +84,8 @@ r56   19ec996 on r55 place       ECO2, sign-off         +0.030    0.00      +0.0
 r57   c7d91d1 on r56 ECO1        ECO2, sign-off part    +0.026    0.00      +0.044     \-        \-   1,118,681
 r58   12b9047, clone, d40b5c4    GDS, ECO2, release     +0.026    0.00      +0.044     0         0    1,118,681
 r59   dbc3cd1, clone, 9e07f08    GDS, ECO2, release     +0.117    0.00      +0.038     0         0    1,138,072
+r60a  2592254, a37235d           ECO2, sign-off part    -0.230    -2.73     -0.070 s   0         \-   \-
+r60   r60a tree, fcc894a         GDS, ECO2, release     +0.148    0.00      +0.050     0         0    1,146,623
 ====  =========================  =====================  ========  ========  =========  ========  ===  ==========
 
 2 Records
@@ -148,15 +150,15 @@ r41c's database, judged by the sign-off command's parasitics, slack,
 electrical and clocks checks only. r42 is the clean clone of r40
 advanced to 021af42 and 46cd9e8 for the two ECO rounds and to 0c920e0 for
 the sign-off command (with ``--record``), the own checks and the views;
-its verdict is SIGNOFF PASS, its hold at fast, its overflow r40's; its release run at 21c6868 also gave SIGNOFF PASS (``r42_release.rst``). r44a and r44b built the tree again on r42's placement with a delay buffer derate of 0.5 and 0, and r46 took delay buffers out of the latest clock paths of r42's final database in a scratch session; neither built a layout. r47 built the clock-layers change in a clean clone through the global-route stage; then routed and finished its base variant; its WNS is the global-route stage's repair's own, and its first ECO round stopped on one net over the antenna rule after three diode rounds (FLW-0926) (``r44_r51_insertion.rst``). r48 built the RTL of 630194e with the clock-layers change through the global-route stage; its WNS and TNS are that stage's repair's own. r49 is the same for a clean clone of a5857b2 (the RTL of 7d59d87 with the clock-layers change); its worst path runs from ``u_run_labeler.win_head_q`` to ``slot_root_q``, and it was stopped in its hold repair, after the setup repair had ended. r50 is ``make signoff`` in a clean clone of f864af1, whose labeler compared every slot with the run's columns; its figures are the tree stage's repair's own, its worst endpoint the commit-entry clock gate's enable, and it was stopped in the global-route stage's setup repair at -1.151 ns (``u_run_labeler.new_wait_q``, behind 20 rebuffer cells in series). r52 is ``make signoff`` in a clean clone of 13c6aed, advanced to 0bd1bca before its tree stage and to 8fc3f81 after its base variant; its figures are the sign-off command's on the second ECO round's variant (setup at slow, hold at fast), its verdict SIGNOFF PASS, with the insertion delay open on the own script (``r52_head.rst``). r51 took delay buffers out of r47's tree database on the global route's estimate in a scratch session, and built no layout (``r44_r51_insertion.rst``). r53 ran both ECO rounds of 0a0816f, which split a slow clock leaf by a copy of its driver, on r47's base database, and its WNS, TNS and hold are the flow's report of the second round's database (``r44_r51_insertion.rst``). r54 is release 1.2, one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean clone of 2d54ca1; its databases have r52's SHA-1, its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS, and its release run, started beside the recording run, also gave SIGNOFF PASS with 30 checks (``r54_release.rst``). r55 built the tree stage of b9aaf5b (clock gates beside their loads) on r52's placement in a copy of r52's build folder, with ``NUM_CORES=4``; its WNS is the global-route repair's own, and its latest register is given in ``r44_r51_insertion.rst``, section 7. r56 built the tree stage of 19ec996 (branch buffers 400 um apart, a buffer at each clock port's pin, far clock pins and delay buffers read on a global route) on r55's placement in a copy of r55's build folder, with ``NUM_CORES=10``, through both ECO rounds; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF FAIL on one SRAM output at 64.37 fF against 64 and on the record check, and its insertion delay 2.701 ns on the own script (``r44_r51_insertion.rst``, section 9). r57 ran the second ECO round of c7d91d1 (19ec996 with the SRAM output margin of d5e0d30) on a copy of r56's build folder; its figures come from a sign-off run limited to 16 groups (SIGNOFF PARTIAL), which left out the bench, gate-level, DRC and other groups; a later recording run of the whole command on its database gave SIGNOFF PASS with 29 checks passed. r58 is release 1.3, a clean clone of 12b9047 whose layout stages were built by ``make place``, ``make cts route``, ``make eco`` and ``make eco2`` at the thread counts of r52, r56 and r57, then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at d40b5c4; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS in the recording and the release run, and its insertion delay 2.701 ns on the own script (``r58_release.rst``). r59 is release 1.4, a clean clone of dbc3cd1 (the repaired blob queue, the one-cycle ADD behind a two-cycle event of its label and the holding register's clock gate) whose layout stages were built by ``make eco2 NUM_CORES=10``, then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at 9e07f08; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS, and its insertion delay 2.558 ns on the own script (``r59_release.rst``). r45 ran both ECO rounds with their shared procedures on a copy of r42's base database; both rounds' databases have r42's MD5 sums, and their GDS differ from r42's only in the dates of the library and cell records, so its figures are r42's. r27d's WNS and TNS are the global-route stage's closing report;
+its verdict is SIGNOFF PASS, its hold at fast, its overflow r40's; its release run at 21c6868 also gave SIGNOFF PASS (``r42_release.rst``). r44a and r44b built the tree again on r42's placement with a delay buffer derate of 0.5 and 0, and r46 took delay buffers out of the latest clock paths of r42's final database in a scratch session; neither built a layout. r47 built the clock-layers change in a clean clone through the global-route stage; then routed and finished its base variant; its WNS is the global-route stage's repair's own, and its first ECO round stopped on one net over the antenna rule after three diode rounds (FLW-0926) (``r44_r51_insertion.rst``). r48 built the RTL of 630194e with the clock-layers change through the global-route stage; its WNS and TNS are that stage's repair's own. r49 is the same for a clean clone of a5857b2 (the RTL of 7d59d87 with the clock-layers change); its worst path runs from ``u_run_labeler.win_head_q`` to ``slot_root_q``, and it was stopped in its hold repair, after the setup repair had ended. r50 is ``make signoff`` in a clean clone of f864af1, whose labeler compared every slot with the run's columns; its figures are the tree stage's repair's own, its worst endpoint the commit-entry clock gate's enable, and it was stopped in the global-route stage's setup repair at -1.151 ns (``u_run_labeler.new_wait_q``, behind 20 rebuffer cells in series). r52 is ``make signoff`` in a clean clone of 13c6aed, advanced to 0bd1bca before its tree stage and to 8fc3f81 after its base variant; its figures are the sign-off command's on the second ECO round's variant (setup at slow, hold at fast), its verdict SIGNOFF PASS, with the insertion delay open on the own script (``r52_head.rst``). r51 took delay buffers out of r47's tree database on the global route's estimate in a scratch session, and built no layout (``r44_r51_insertion.rst``). r53 ran both ECO rounds of 0a0816f, which split a slow clock leaf by a copy of its driver, on r47's base database, and its WNS, TNS and hold are the flow's report of the second round's database (``r44_r51_insertion.rst``). r54 is release 1.2, one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean clone of 2d54ca1; its databases have r52's SHA-1, its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS, and its release run, started beside the recording run, also gave SIGNOFF PASS with 30 checks (``r54_release.rst``). r55 built the tree stage of b9aaf5b (clock gates beside their loads) on r52's placement in a copy of r52's build folder, with ``NUM_CORES=4``; its WNS is the global-route repair's own, and its latest register is given in ``r44_r51_insertion.rst``, section 7. r56 built the tree stage of 19ec996 (branch buffers 400 um apart, a buffer at each clock port's pin, far clock pins and delay buffers read on a global route) on r55's placement in a copy of r55's build folder, with ``NUM_CORES=10``, through both ECO rounds; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF FAIL on one SRAM output at 64.37 fF against 64 and on the record check, and its insertion delay 2.701 ns on the own script (``r44_r51_insertion.rst``, section 9). r57 ran the second ECO round of c7d91d1 (19ec996 with the SRAM output margin of d5e0d30) on a copy of r56's build folder; its figures come from a sign-off run limited to 16 groups (SIGNOFF PARTIAL), which left out the bench, gate-level, DRC and other groups; a later recording run of the whole command on its database gave SIGNOFF PASS with 29 checks passed. r58 is release 1.3, a clean clone of 12b9047 whose layout stages were built by ``make place``, ``make cts route``, ``make eco`` and ``make eco2`` at the thread counts of r52, r56 and r57, then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at d40b5c4; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS in the recording and the release run, and its insertion delay 2.701 ns on the own script (``r58_release.rst``). r59 is release 1.4, a clean clone of dbc3cd1 (the repaired blob queue, the one-cycle ADD behind a two-cycle event of its label and the holding register's clock gate) whose layout stages were built by ``make eco2 NUM_CORES=10``, then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at 9e07f08; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS, and its insertion delay 2.558 ns on the own script (``r59_release.rst``). r60a is a clean clone of 2592254 built through both ECO rounds, with the route stage again at a37235d (the route stage at 8 threads); its sign-off run was stopped after the timing groups had failed on one SRAM's clock, its WNS and TNS are setup at slow, its hold is at slow (``r60_release.rst``, section 3). r60 is release 1.5, the clone of r60a advanced to 6763419 and fcc894a, with the route stage and both ECO rounds built again at 10 threads on r60a's tree database, then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``; its figures are the sign-off command's (setup at slow, hold at fast), its verdict SIGNOFF PASS, and its insertion delay 2.473 ns on the own script (``r60_release.rst``). r45 ran both ECO rounds with their shared procedures on a copy of r42's base database; both rounds' databases have r42's MD5 sums, and their GDS differ from r42's only in the dates of the library and cell records, so its figures are r42's. r27d's WNS and TNS are the global-route stage's closing report;
 its hold is the repair's own after global route, with the 0.10 ns margin,
 on one endpoint; its overflow is its first global route's; its DRC is the
 detailed router's count after its second iteration, before the antenna
 round, which had not ended at the stop. WNS and TNS of r07 to r12 are at placement;
 r13's come from the sign-off command (setup and hold at their worst corner,
 DRC from its KLayout deck). ``signoff.csv`` holds the figures that the
-sign-off command wrote with ``--record``; the file now holds r59's, from
-the recording run of ``make signoff`` (SIGNOFF PASS, 29 checks passed;
+sign-off command wrote with ``--record``; the file now holds r60's, from
+the recording run of ``make signoff`` (SIGNOFF PASS, 28 checks passed;
 the record check had nothing to compare). The layout picture of
 r03 is ``placed.png``, that of r13 ``routed.png``, and r13's full-load drop
-map ``r13_ir_full_load.png``. The routed base database of r47 is ``r47_routed.png``, and r52's second ECO round, which is also release 1.2's (r54), ``r52_routed.png``, r55's second ECO round ``r55_routed.png``, r56's second ECO round ``r56_routed.png``, r57's ``r57_routed.png``, which is also release 1.3's (r58), and release 1.4's (r59) ``r59_routed.png``.
+map ``r13_ir_full_load.png``. The routed base database of r47 is ``r47_routed.png``, and r52's second ECO round, which is also release 1.2's (r54), ``r52_routed.png``, r55's second ECO round ``r55_routed.png``, r56's second ECO round ``r56_routed.png``, r57's ``r57_routed.png``, which is also release 1.3's (r58), release 1.4's (r59) ``r59_routed.png`` and release 1.5's (r60) ``r60_routed.png``.
