@@ -11,21 +11,25 @@ Views, timing, test and supply for the chip
 
 Marabou-DCC is placed in the chip as a hard block. Its views are written
 by ``make views`` from the final routed database into ``build/views``.
-The figures of this document come from run r59, which is release 1.4.
-Run r59 is a clean clone of dbc3cd1 built from synthesis through both ECO
-rounds by ``make eco2 NUM_CORES=10``. It was then advanced to 9e07f08,
-which differs from dbc3cd1 in the testbench, its cases and the documents
-only, and there ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` found
-every stage up to date by content. ``make signoff`` runs the sign-off
-command with ``--record`` beside the project's own checks, followed by
-``make views``, all on the second round's routed database, from which the
-views were written. The sign-off command gave SIGNOFF PASS with 29 checks
-passed, and every own check passed, the clock insertion delay among them
-(section 3.1). The release run of the sign-off command
-(``signoff run signoff/marabou_dcc.toml -D variant=eco2 --release``)
-gave SIGNOFF PASS on the same database with 30 checks passed, its record
-check among them. Where r59 gives no figure, the figure of an
-older run is kept and named as that run's.
+The figures of this document come from run r60, which is release 1.5.
+Run r60 is not a single clean build. It was built in a clone of 2592254
+that was advanced through a37235d and 6763419 to fcc894a, with synthesis
+to the tree stage at 8 threads and the route stage and both ECO rounds at
+10 threads. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` was then
+run at fcc894a. ``make signoff`` runs the sign-off command with
+``--record`` beside the project's own checks, followed by ``make views``,
+all on the second round's routed database, from which the views were
+written. The sign-off command gave SIGNOFF PASS with 28 checks passed.
+Every own check but ``make gds-rules`` passed, the clock insertion delay
+among them (section 3.1). That check, new in release 1.5, found no TM2.bR
+marker but missed the kit's antenna rule, counted strictly, on one SRAM
+input net, ``u_line_buffer.u_row0_hi.u_macro/A_DIN[55]`` (net
+``net31459``), whose two gates read a ratio of 204.5 from Metal3 up
+against 200. The release run of the sign-off command (``signoff run
+signoff/marabou_dcc.toml -D variant=eco2 --release``) gave SIGNOFF PASS
+on the same database with 29 checks passed, its record check among them.
+Where r60 gives no figure, the figure
+of an older run is kept and named as that run's.
 
 The views are listed below.
 
@@ -53,8 +57,9 @@ File                               Contents
 The typical parasitics are the flow's extraction of the routed layout. The
 slow and fast files carry 12% more and 12% less wire capacitance at
 nominal resistance, as the sign-off takes its corners. The block has no
-tap, end or decap cells, so in the views of r59 the physical netlist
-differs from the other by 109,087 fill cells and 186 antenna diodes.
+tap, end or decap cells, so the physical netlist differs from the other by
+the fill cells and antenna diodes. The final database of r60 holds
+108,463 fill cells and 1,694 antenna diodes.
 
 The SDC of a mode is read from the views folder, as the sign-off reads it
 from the project's root: ``constraints/marabou_dcc_func.sdc`` or
@@ -67,14 +72,14 @@ are read.
 ``make views`` checks that the LEF, each model, both netlists and the
 port table of *Marabou-DCC Interface*, section 1 agree on every port's
 name, width and direction, and that the LEF holds the database's pins,
-the taps and the obstructions of section 7. It passed on r59, whose LEF
+the taps and the obstructions of section 7. It passed on r60, whose LEF
 holds 25 signal ports of 302 bits.
 
 2 Pins
 ======
 
 The block is 2,516.16 um wide and 1,935.36 um high, with its origin at the
-lower left corner. The pins are those of the LEF of r59. Every signal pin
+lower left corner. The pins are those of the LEF of r60. Every signal pin
 touches the die edge and is 0.72 um deep and 0.20 um wide, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The north edge
 has no pin.
@@ -83,9 +88,7 @@ The pins are listed below by edge, with the span of their centres along
 the edge (y on the west and east edges, x on the south edge). The place of
 each bit is in the LEF. The flow places the pins within their edges, so
 their places can change from one release to the next. Against release
-1.3 (r58) most have moved. Only ``pix_clk``, ``pix_rst_n``,
-``apb_penable`` and ``slope_sol`` keep their places, and ``blob_data``
-its span.
+1.4 (r59) every port keeps its span.
 
 =============  ===  ====  ======  ======  =========  =========
 Port           Dir  Bits  Edge    Layer   From (um)  To (um)
@@ -144,26 +147,26 @@ the clock tree paths of the models, which carry no derates.
 ========  ======  ============  ======================  ======================
 Clock     Corner  Mean (ns)     Earliest register (ns)  Latest register (ns)
 ========  ======  ============  ======================  ======================
-pix_clk   slow    2.050         1.716                   2.381
-pix_clk   typ     1.341         1.129                   1.568
-pix_clk   fast    0.936         0.786                   1.136
-apb_pclk  slow    0.974         0.829                   0.991
-apb_pclk  typ     0.628         0.538                   0.648
+pix_clk   slow    2.046         1.709                   2.312
+pix_clk   typ     1.338         1.124                   1.568
+pix_clk   fast    0.934         0.784                   1.135
+apb_pclk  slow    0.974         0.829                   0.990
+apb_pclk  typ     0.628         0.538                   0.647
 apb_pclk  fast    0.431         0.369                   0.446
 ========  ======  ============  ======================  ======================
 
-The means are those of the r59 sign-off, and the register spans those of
-the r59 models. Release 1.3's means were 1.999 ns for ``pix_clk`` and
-1.001 ns for ``apb_pclk`` at slow, so a chip balanced to release 1.3
-must move its port registers' clocks about 0.05 ns later for ``pix_clk``
-and about 0.03 ns earlier for ``apb_pclk``. The specification limits the
-insertion delay to 3.0 ns at the slow corner. The project's own insertion
+The means are those of the r60 sign-off, and the register spans those of
+the r60 models. Release 1.4's means were 2.050 ns for ``pix_clk`` and
+0.974 ns for ``apb_pclk`` at slow, so a chip balanced to release 1.4
+stands within 0.004 ns of release 1.5's means, with ``pix_clk`` that much
+earlier. The specification limits the insertion delay to 3.0 ns at the
+slow corner. The project's own insertion
 check takes it at the latest register, with the SDC's driver at the clock pin and its derates,
-and sign-off's slow parasitics, with their maximum RC. On r59 it reads
-2.558 ns at ``u_feature_accumulator.entry1_record_q[112]`` (2.437 ns
-without derates), within the limit; release 1.3 read 2.701 ns.
-At the slow corner of the r59 sign-off, the registers at the ports stand
-within 0.265 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
+and sign-off's slow parasitics, with their maximum RC. On r60 it reads
+2.473 ns at ``u_feature_accumulator.history1_record_q[60]`` (2.355 ns
+without derates), within the limit. Release 1.4 (r59) read 2.558 ns.
+At the slow corner of the r60 sign-off, the registers at the ports stand
+within 0.269 ns of the mean for ``pix_clk`` (limit 0.5 ns) and within
 0.062 ns for ``apb_pclk`` (limit 0.6 ns).
 
 3.2 Port budgets
@@ -208,7 +211,7 @@ a driving cell into every arc and the top adds its own. With the SDC's
 drivers, the typical model's insertion delay read 0.13 ns longer and its
 clock-to-output 0.15 ns later. These two figures are r13's, because no
 later run gives such a comparison. A model holds no port delay, load or
-derate. In the models of r59, ``scan_in`` keeps the setup and hold arcs
+derate. In the models of r60, ``scan_in`` keeps the setup and hold arcs
 of the scan input of the first flip-flop of each chain, which the
 functional mode does not use. ``scan_out`` and ``scan_en`` have no arc,
 since the functional mode holds ``scan_en`` at 0.
@@ -232,16 +235,16 @@ arrival, which has them, so it is a guide and not a sign-off figure.
 ===========  ====================  ============  ====================  ============
 Ports        Slow: S or C (ns)     Margin (ns)   Fast: H or C (ns)     Margin (ns)
 ===========  ====================  ============  ====================  ============
-slope in     S = 1.927             0.883         H = 0.783             0.203
-slope_ready  C = 3.449             3.461         C = 1.420             0.434
-blob_ready   S = 0.688             1.272         H = 0.540             0.446
-blob out     C = 3.673             2.387         C = 1.109             0.123
-APB in       S = 3.210             6.566         H = 0.269             0.212
-APB out      C = 1.701             10.023        C = 0.587             0.106
+slope in     S = 1.875             0.939         H = 0.780             0.204
+slope_ready  C = 3.491             3.415         C = 1.429             0.445
+blob_ready   S = 0.924             1.040         H = 0.543             0.441
+blob out     C = 3.687             2.369         C = 1.110             0.126
+APB in       S = 3.212             6.564         H = 0.269             0.212
+APB out      C = 1.694             10.030        C = 0.586             0.105
 ===========  ====================  ============  ====================  ============
 
-The arcs are those of the r59 models (``marabou_dcc_summary.txt``), which
-also lists them port by port, and the margins use the r59 means of
+The arcs are those of the r60 models (``marabou_dcc_summary.txt``), which
+also lists them port by port, and the margins use the r60 means of
 section 3.1.
 
 4 Resets
@@ -302,14 +305,14 @@ capture. Capture is not a signed-off mode, so its timing is not known.
 5.2 Scan chains
 ---------------
 
-All 8,768 flip-flops of r59 are scan flip-flops in eight chains. The
+All 8,768 flip-flops of r60 are scan flip-flops in eight chains. The
 chains shift at 25 MHz (40 ns) on both clocks, and the tester has 40% of
 the period for ``scan_in`` and for ``scan_out``. Each ``scan_out`` is the
 last flip-flop of its chain ANDed with ``scan_en``, so it is 0 in
 operation.
 
-The chains of r59 are listed below. Against release 1.3 (r58) each
-``pix_clk`` chain holds 18 more flip-flops.
+The chains of r60 are listed below. Their lengths are those of release
+1.4 (r59).
 
 =====  ========  ===========  ============  ======
 Chain  Clock     Input        Output        Length
@@ -327,7 +330,7 @@ Chain  Clock     Input        Output        Length
 ``marabou_dcc_scan_chains.txt`` holds one header line for each chain
 (``chain``, number, clock, input, output, length) followed by its
 flip-flops, from ``scan_in`` to ``scan_out``. A full shift of the longest
-chain takes 1,222 cycles, 48.9 us. The chains of r59 passed the own shift
+chain takes 1,222 cycles, 48.9 us. The chains of r60 passed the own shift
 simulation of the final netlist, which shifted each ``pix_clk`` chain for
 2,460 cycles.
 
@@ -336,7 +339,7 @@ simulation of the final netlist, which shifted each ``pix_clk`` chain for
 
 The MBIST tests all 13 macros with March C- (*Marabou-DCC Specification*,
 section 5.5) and is run through the ``MBIST`` register at 0x030. On the
-final netlist of r59 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
+final netlist of r60 a run took 10,256 ``pix_clk`` cycles (87.3 us) from
 the start write to the ``DONE`` read. A fault was injected into one macro
 of each of the four types, and each was reported in that macro's ``FAIL``
 bit alone. The run is followed by the memory initialization of 512
@@ -356,7 +359,7 @@ The chip runs it in this order:
 A start during a frame waits for the frame and its flush to end. A start
 of frame held for that flush waits in turn until the run and the memory
 initialization are over (*Marabou-DCC Interface*, section 6.3). The RTL
-of r59 holds this order. The results are kept until the next start or a
+of r60 holds this order. The results are kept until the next start or a
 pixel reset.
 
 7 Floorplan and supply
@@ -384,144 +387,146 @@ The grid has a ring on TopMetal1 and TopMetal2, straps on both, Metal1
 follow-pins and Metal5 straps over the macros' supply pins
 (*Marabou-DCC Specification*, section 6.4). Its rings on TopMetal2 are
 8 um wide, with ``VDD`` outside and ``VSS`` inside on the north and south
-edges. The chip's TopMetal2 grid lands on the rings at six taps a rail,
-and the LEF has one supply pin of 8 by 8 um at each tap.
+edges. They stand 5.0 um apart on TopMetal2 and 2.0 um on TopMetal1. The
+chip's TopMetal2 grid lands on the rings at six taps a rail, and the LEF
+has one supply pin of 8 by 8 um at each tap.
 
-The taps are listed below with their currents on r59 at the full-load
+The taps are listed below with their currents on r60 at the full-load
 workload of section 8.
 
 ====  =====  ==========  ==========  ============
 Net   Edge   x (um)      y (um)      Current (mA)
 ====  =====  ==========  ==========  ============
-VDD   north  293.52      1,924.90    8.59
-VDD   north  880.56      1,924.90    8.76
-VDD   north  1,467.60    1,924.90    9.30
-VDD   south  419.36      10.46       15.98
-VDD   south  1,258.08    10.46       17.47
-VDD   south  2,096.80    10.46       14.74
+VDD   north  293.52      1,927.90    8.61
+VDD   north  880.56      1,927.90    8.78
+VDD   north  1,467.60    1,927.90    9.31
+VDD   south  419.36      7.46        15.99
+VDD   south  1,258.08    7.46        17.47
+VDD   south  2,096.80    7.46        14.75
 VSS   north  293.52      1,914.90    8.00
-VSS   north  880.56      1,914.90    9.21
+VSS   north  880.56      1,914.90    9.22
 VSS   north  1,467.60    1,914.90    8.93
-VSS   south  419.36      20.46       16.88
-VSS   south  1,258.08    20.46       17.34
-VSS   south  2,096.80    20.46       14.51
+VSS   south  419.36      20.46       16.89
+VSS   south  1,258.08    20.46       17.35
+VSS   south  2,096.80    20.46       14.52
 ====  =====  ==========  ==========  ============
 
 Each rail takes 74.9 mA in all. The currents come from the own static IR
-analysis of r59 by workload, in which each tap feeds the nearest node of
+analysis of r60 by workload, in which each tap feeds the nearest node of
 the ring, at most 5.0 um away.
 
 The block's share of the chip's static drop budget is 2% of the supply a
 rail at 1.25 times full-load power, which is 1.6% (19.2 mV) at full
 load, counted from the taps. The chip's grid must hold the taps within
-the rest of the chip's budget. The drops measured on r59 by the own IR
+the rest of the chip's budget. The drops measured on r60 by the own IR
 analysis are given below for each workload of section 8, with the drop
 that 1.25 times the power would give.
 
 ==========  ====  ===============  ================
 Workload    Net   Worst drop       At 1.25 times
 ==========  ====  ===============  ================
-Full load   VDD   0.39% (4.70 mV)  0.49%
-Full load   VSS   0.37% (4.39 mV)  0.46%
+Full load   VDD   0.39% (4.71 mV)  0.49%
+Full load   VSS   0.37% (4.41 mV)  0.46%
 Half width  VDD   0.20% (2.41 mV)  0.25%
 Half width  VSS   0.19% (2.27 mV)  0.24%
-Idle        VDD   0.06% (0.73 mV)  0.07%
+Idle        VDD   0.06% (0.74 mV)  0.07%
 Idle        VSS   0.06% (0.70 mV)  0.07%
 ==========  ====  ===============  ================
 
-The sign-off's own IR check on r59, over its window of the full load,
-found 0.38% (4.59 mV) on ``VDD`` and 0.36% (4.26 mV) on ``VSS``.
+The sign-off's own IR check on r60, over its window of the full load,
+found 0.38% (4.59 mV) on ``VDD`` and 0.36% (4.28 mV) on ``VSS``.
 
 8 Power
 =======
 
 The power of the block at typical, with ``pix_clk`` at 117.5 MHz and
 ``apb_pclk`` at 50 MHz, from gate-level activity of the final netlist
-with its parasitics, is given below for each workload of r59.
+with its parasitics, is given below for each workload of r60.
 
 ==========================================  ==========  ==========  ==========
 Workload                                    Total (mW)  Cells (mW)  SRAM (mW)
 ==========================================  ==========  ==========  ==========
-Full load (dense-dent frame, both lanes)    89.821      78.689      11.134
-Half width (the same frame, region of       47.561      45.400      2.161
+Full load (dense-dent frame, both lanes)    89.862      78.729      11.134
+Half width (the same frame, region of       47.587      45.427      2.161
 interest 1,024 columns wide)
-Idle (configuration written, no frame)      7.113       7.109       0.004
+Idle (configuration written, no frame)      7.123       7.119       0.004
 ==========================================  ==========  ==========  ==========
 
-These figures come from the own power-ratio script on r59. The SRAM
+These figures come from the own power-ratio script on r60. The SRAM
 figures rest on the kit's Liberty views of the macros and are estimates.
 The standard-cell power of the idle run is 9.0% of the full load's and
 that of the half-width run 57.7%. In every run each SRAM was enabled only
 with an access, and 8,676 of the 8,768 flip-flops (99.0%) stand behind
-clock gates. The sign-off's power check on r59 gives 87.79 mW for the full
-load over its own window, of which 10.80 mW is in the SRAMs and 37.19 mW
-in the clock network. Leakage is 0.02 mW. Release 1.3 (r58) read
-86.399 mW in the own script and 84.31 mW in the sign-off's check, and
-release 1.4 takes 2.82 mW more in the clock network.
+clock gates. The sign-off's power check on r60 gives 87.86 mW for the full
+load over its own window, of which 10.81 mW is in the SRAMs and 37.22 mW
+in the clock network. Its leakage is 0.02 mW. Release 1.4 (r59) read
+89.821 mW in the own script and 87.79 mW in the sign-off's check, and
+release 1.5 takes 0.03 mW more in the clock network.
 
 9 Open items
 ============
 
-The sign-off command passes r59 in its recording run and in its release
-run. The project's own checks of r59 find every target of the
-specification met, the clock insertion delay among them (2.558 ns at
-slow against 3.0 ns). ``signoff/pending`` has no row. Release 1.3 left
-no open item. The RTL of release 1.4 differs from that of release 1.3 in
-three places. The blob queue in ``dcc_feature_accumulator`` has three
-entries (``entry0`` to ``entry2``), an ADD that names a loser is taken in
-one cycle also two cycles after a MERGE or two-cycle ADD of its label, and
-the clock gate of the APB side's holding register opens only at a
-handshake start. For the chip, the changes are the pin places of section
-2 and the later ``pix_clk`` mean arrival of section 3.1.
+The sign-off command passes r60 in its recording run and in its release
+run. The project's own
+checks of r60 find every target of the specification met, the clock
+insertion delay among them (2.473 ns at slow against 3.0 ns), and
+``make gds-rules`` finds the antenna miss of section 1.
+``signoff/pending`` has no row. The RTL, constraints, bench and sign-off
+limits of release 1.5 are those of release 1.4, and only the layout
+differs. The power ring's TopMetal2 sides stand 5.0 um apart. An antenna
+diode stands beside each SRAM input that is not driven by a tie cell and
+is not a clock, and beside each gate that an SRAM output drives. For the
+chip, the change is the place of the ``VDD`` taps of section 7.2.
 
-The items of release 1.1 and their state at r59 are listed below.
+The items of release 1.1 and their state at r60 are listed below.
 
 ==================================  =========================================  ==========================================
-Item                                State at r59                               Effect on the chip
+Item                                State at r60                               Effect on the chip
 ==================================  =========================================  ==========================================
-Clock insertion delay               Mended. 2.558 ns at the slow corner        The chip balances its registers at the
+Clock insertion delay               Mended. 2.473 ns at the slow corner        The chip balances its registers at the
                                     against the limit of 3.0 ns (section       ports to the means of section 3.1, from
-                                    3.1). Release 1.3 (r58) read 2.701 ns,     which the port budgets count; the
-                                    release 1.2 (r54) 3.670 ns and release     ``pix_clk`` mean is 0.051 ns later
-                                    1.1 (r42) 3.601 ns.                        than release 1.3's at slow.
+                                    3.1). Release 1.4 (r59) read 2.558 ns,     which the port budgets count; the
+                                    release 1.3 (r58) 2.701 ns, release 1.2    ``pix_clk`` mean is 0.004 ns earlier
+                                    (r54) 3.670 ns and release 1.1 (r42)       than release 1.4's at slow.
+                                    3.601 ns.
 Line time at the run-density        Mended. The sign-off bench's paced run     On such frames the block keeps 1,024
 bound                               contains both patterns of release 1.1, a   cycles a line, as on any other frame
                                     checkerboard of 128 one-pixel runs and     within the bound.
                                     127 runs beside 128 previous runs that
-                                    none of them touches. On the RTL of r59
+                                    none of them touches. On the RTL of r60
                                     it timed 137 lines, the longest at
                                     1,024 cycles, where r42's RTL took
                                     1,139 and 1,152.
-Labeler stops on a row of 1,023     Mended. The run counts and the walk's      Release 1.4 can be given frames with a
+Labeler stops on a row of 1,023     Mended. The run counts and the walk's      Release 1.5 can be given frames with a
 runs                                fetch pointer are 11 bits wide. The        flag row of 1,023 runs, as can releases
-                                    bench's labels run, with rows of 1,023     1.3 and 1.2. Release 1.1 must still not
-                                    one-pixel runs and a full-width            be given them.
+                                    bench's labels run, with rows of 1,023     1.4, 1.3 and 1.2. Release 1.1 must still
+                                    one-pixel runs and a full-width            not be given them.
                                     checkerboard, passed on the RTL and the
-                                    final netlist of r59.
+                                    final netlist of r60.
 ==================================  =========================================  ==========================================
 
 Release 1.0 (run r31) ended its sign-off open on slack, clock-pin slew and
-the electrical limits. These checks pass on r59, as listed below.
+the electrical limits. These checks pass on r60, as listed below.
 
 ==================================  ==============================  ==============================
-Check                               r59                             r31, release 1.0
+Check                               r60                             r31, release 1.0
 ==================================  ==============================  ==============================
-Setup at slow                       +0.117 ns                       -0.855 ns, 52 endpoints
-Hold at fast                        +0.038 ns                       -0.092 ns, 5 endpoints
-Clock-pin slew at typical           135.2 ps, no pin over 150 ps    158 ps, 4 pins over 150 ps
+Setup at slow                       +0.148 ns                       -0.855 ns, 52 endpoints
+Hold at fast                        +0.050 ns                       -0.092 ns, 5 endpoints
+Clock-pin slew at typical           138.6 ps, no pin over 150 ps    158 ps, 4 pins over 150 ps
 Slew, capacitance, fanout at slow   no pin over                     403, 12 and 16 pins over
-Antenna, DRC, LVS                   clean                           clean
+Antenna, DRC, LVS (sign-off)        clean                           clean
 ==================================  ==============================  ==============================
 
 The crossing item of r13 is closed. In the current RTL the clock gates of
 the APB register file are opened by the APB reset, except that of the
 holding register, and the sign-off's crossing check passed on r31, r42,
-r54, r58 and r59.
+r54, r58, r59 and r60.
 
-The layout of r59 ends in two ECO rounds on the routed database. The first
+The layout of r60 ends in two ECO rounds on the routed database. The first
 judges the nets that it changes on placement estimates, and the second
 works on sign-off's parasitics of the first round's database. Before the
 first round, on sign-off's parasitics of the base database, setup was
-met and hold was missed by 0.043 ns on 16 endpoints. Before the second,
-setup and hold were met. These figures are each round's own reading
-in r59.
+missed by 0.246 ns on 2 endpoints and hold by 0.067 ns on 8 endpoints.
+Before the second, setup was missed by 0.017 ns on 1 endpoint and hold
+was met. These figures are each round's own reading in r60.
